@@ -72,7 +72,17 @@ $(RESULTS_DIR)/$(FINAL_STAGE).gds: $(RESULTS_DIR)/$(FINAL_STAGE).def flow/stream
 	  -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd top=$(DESIGN_NAME) \
 	  > $(RESULTS_DIR)/logs/$(FINAL_STAGE)_gds.log 2>&1 || { tail -20 $(RESULTS_DIR)/logs/$(FINAL_STAGE)_gds.log; rm -f $@; exit 1; }
 
-.PHONY: cts route final eco gds
+# Pictures of the routed block, drawn by OpenROAD from the final DEF, with global routing's overflow report
+ROUTED_IMAGES := $(foreach picture,layout layout_small congestion_small,$(RESULTS_DIR)/$(FINAL_STAGE)_$(picture).png)
+$(ROUTED_IMAGES) &: $(RESULTS_DIR)/$(FINAL_STAGE).def $(RESULTS_DIR)/7_route.odb flow/images_routed.tcl
+	rm -f $(ROUTED_IMAGES)
+	RESULTS_DIR=$(RESULTS_DIR) IMAGE_STAGE=$(FINAL_STAGE) QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_splash \
+	  -log $(RESULTS_DIR)/logs/images_routed.log flow/images_routed.tcl > /dev/null
+	! grep -q '^\[ERROR' $(RESULTS_DIR)/logs/images_routed.log
+	for picture in $(ROUTED_IMAGES); do test -s $$picture || exit 1; done
+
+.PHONY: cts route final eco gds images-final
+images-final: $(ROUTED_IMAGES)
 cts: $(RESULTS_DIR)/6_cts.odb
 route: $(RESULTS_DIR)/7_route.odb
 final: $(RESULTS_DIR)/8_final.odb
