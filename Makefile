@@ -19,7 +19,7 @@ include tools/equivalence.mk
 
 .PHONY: all ci model-check cases rom lint bench early check-floorplan check-sram-inputs signoff own-checks clean
 
-all: place images check-floorplan check-scan gds views
+all: place images check-floorplan check-scan gds images-final views
 
 # ------------------------------------------------------------------
 # Generated sources, regenerated and compared by CI
