@@ -437,6 +437,18 @@ queued, and its cells follow with no gap. The output queue must hold the cells
 in flight behind the output register when ready falls, so it has at least
 four entries.
 
+6.4 Hold margin
+---------------
+
+Hold is signed off with at least 0.05 ns at the fast corner in every mode, so
+that the block keeps a margin when the chip times it again flat, with its own
+clock tree and input slews at the block's pins. The ECO stage repairs hold on
+parasitics extracted before its own reroute, and the rerouted nets then read
+differently at sign-off. In run r06 a repair to 0.05 ns gave +0.029 ns at
+sign-off, a loss of 0.021 ns. The ECO therefore repairs every endpoint below
+0.10 ns, which keeps the 0.05 ns after twice that loss. Setup keeps about
+0.9 ns in func and mbist, so the hold buffers cost no setup repair.
+
 7 Floorplan
 ===========
 
