@@ -91,6 +91,7 @@
       "+test=random",
       "+test=short_grants",
       "+test=exclusion",
+      "+test=band",
       "+test=tables",
       "+test=stalls",
       "+test=reset_core",

@@ -418,6 +418,50 @@ def case_cuts():
     return stream
 
 
+# Runs of minislots with the given number of data columns (0 for an exclusion
+# band), then minislots at full loading
+def band_layout(runs, minislots):
+    layout = []
+    for columns, count in runs:
+        layout += [0x000C | ((0xFF << columns) & 0xFF) << 8] * count
+    return layout + [0x000C] * (minislots - len(layout))
+
+
+def case_band():
+    rng = random.Random(1008)
+    symbols, minislots = 4, 256
+    patterns = [(0, 0)] * 8
+    whole = [(0, minislots)]
+
+    # Single-minislot grants on the odd minislots below 31, each with two cells
+    singles = [(8, 1), (2, 1)] * 15 + [(8, 1), (2, 1), (1, 16), (0, 28)]
+    single_grants = [(2 * index + 1, 1) for index in range(15)] + [(31, minislots - 31)]
+
+    # The first two frames break the band rule, the others meet it at its limits
+    frames = [
+        ([(1, 35), (0, 220)], whole),
+        ([(1, 1), (0, 1)] * 21 + [(0, 213)], whole),
+        ([(1, 48), (0, 28)] * 3, whole),
+        (([(1, 1), (2, 1)] * 24 + [(0, 50)]) * 2, whole),
+        ([(4, 48), (0, 160)], whole),
+        ([(5, 48), (0, 207)], whole),
+        (singles, single_grants),
+    ]
+
+    # Every table is written before the first grant
+    stream = write_geometry(symbols, minislots)
+    stream += write_pattern(0, 0, 0)
+    layouts = [band_layout(runs, minislots) for runs, _ in frames]
+    for profile, layout in enumerate(layouts):
+        stream += write_profile(profile, layout)
+    for profile, (layout, (_, grants)) in enumerate(zip(layouts, frames)):
+        for index, (start, count) in enumerate(grants):
+            last = int(index == len(grants) - 1)
+            stream += grant_packet(rng, start, count, profile, last, layout[start:start + count], symbols,
+                                   patterns, tag=profile)
+    return stream
+
+
 CASES = {
     "workload":     case_workload,
     "random":       case_random,
@@ -426,6 +470,7 @@ CASES = {
     "tables":       case_tables,
     "malformed":    case_malformed,
     "cuts":         case_cuts,
+    "band":         case_band,
 }
 
 

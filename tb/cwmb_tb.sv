@@ -18,6 +18,8 @@ module cwmb_tb;
   localparam int          MIN_STROBE_SPACING  = 6;
   localparam int          SETTLE_CYCLES       = 1500;
   localparam int          UNDERRUN_WAIT       = 40;
+  localparam int          BAND_STROBE_SLACK   = 300;
+  localparam int          BAND_RULE_LEAD      = 24;
   localparam int          MAC_RESET_GRACE     = 0;
   localparam int          CORE_RESET_GRACE    = 3;
   localparam int          CORE_TO_MAC_GRACE   = 8;
@@ -105,6 +107,7 @@ module cwmb_tb;
   bit          strobe_continuous;
   bit          check_no_gap;
   bit          check_exact_latency;
+  int          strobe_slack;
   int          overrun_symbol;
 
   function automatic int unsigned next_random(inout int unsigned state);
@@ -237,6 +240,9 @@ module cwmb_tb;
   int track_grant_frame[$];
   int track_grant_count_base[$];
   int track_counts[$];
+  int track_grant_read_base[$];
+  int track_grant_reads[$];
+  int track_read_cells[$];
 
   function automatic logic [31:0] body_word(ref logic [32:0] words[$], input int header, input int last,
                                            input int position);
@@ -270,6 +276,7 @@ module cwmb_tb;
     int          new_k;
     int          new_m;
     int          cells;
+    int          read_cells;
     logic [15:0] entry;
     int          loading;
     int          pattern;
@@ -284,6 +291,9 @@ module cwmb_tb;
     track_grant_frame.delete();
     track_grant_count_base.delete();
     track_counts.delete();
+    track_grant_read_base.delete();
+    track_grant_reads.delete();
+    track_read_cells.delete();
     for (int i = 0; i < 1024; i++) begin
       table_words[i] = 32'h0;
     end
@@ -320,8 +330,11 @@ module cwmb_tb;
           track_grant_burst.push_back(((last - index) < length ? (last - index) : length) - 1);
           track_grant_frame.push_back(track_frame_close.size());
           track_grant_count_base.push_back(track_counts.size());
+          track_grant_read_base.push_back(track_read_cells.size());
+          track_grant_reads.push_back((start + count + 1) / 2 - start / 2);
           for (int k = 0; k < symbols_k; k++) begin
             cells = 0;
+            read_cells = 0;
             for (int m = start; m < start + count; m++) begin
               data = table_words[128 * profile + m / 2];
               entry = (m % 2 == 1) ? data[31:16] : data[15:0];
@@ -332,8 +345,14 @@ module cwmb_tb;
                   if (entry[8 + c] == 1'b0 &&
                       !(pattern_columns[pattern][c] == 1'b1 && pattern_symbols[pattern][k] == 1'b1)) begin
                     cells = cells + 1;
+                    read_cells = read_cells + 1;
                   end
                 end
+              end
+              // one MAP read covers minislots 2w and 2w+1 of the grant
+              if (m % 2 == 1 || m == start + count - 1) begin
+                track_read_cells.push_back(read_cells);
+                read_cells = 0;
               end
             end
             track_counts.push_back(cells);
@@ -390,6 +409,57 @@ module cwmb_tb;
   // Cells of grant g in symbol k
   function automatic int grant_cells(input int grant, input int symbol);
     return track_counts[track_grant_count_base[grant] + symbol];
+  endfunction
+
+  // Longest run of reads without a cell that a lead of reads with at least r cells each covers
+  function automatic int band_rule_limit(input int least);
+    if (least < 2) begin
+      return 0;
+    end else if (least < 10) begin
+      return 11 * least - 8;
+    end
+    return 1 << 30;
+  endfunction
+
+  // Band rule of the integration notes, for symbol k of frame f
+  function automatic bit band_rule_met(input int frame, input int symbol);
+    int reads[$];
+    int grant;
+    int base;
+    int run;
+    int least;
+    for (int g = 0; g < track_frame_grants[frame]; g++) begin
+      grant = track_frame_first_grant[frame] + g;
+      base = track_grant_read_base[grant] + symbol * track_grant_reads[grant];
+      for (int i = 0; i < track_grant_reads[grant]; i++) begin
+        reads.push_back(track_read_cells[base + i]);
+      end
+    end
+
+    // a run that opens the symbol is walked before its strobe
+    run = 0;
+    for (int i = 0; i < reads.size(); i++) begin
+      if (reads[i] == 0) begin
+        run = run + 1;
+      end else begin
+        run = 0;
+      end
+      if (run > 0 && run == i + 1) begin
+        continue;
+      end
+      if (run > 0) begin
+        least = 1 << 30;
+        for (int j = i - run; j >= 0 && j > i - run - BAND_RULE_LEAD; j--) begin
+          if (reads[j] < least) begin
+            least = reads[j];
+          end
+        end
+        if (run > band_rule_limit(least)) begin
+          return 1'b0;
+        end
+      end
+    end
+    return 1'b1;
   endfunction
 
   // ------------------------------------------------------------------
@@ -551,6 +621,7 @@ module cwmb_tb;
 
   int          phy_symbol_count[$];
   int          phy_symbol_frame[$];
+  int          phy_symbol_idle[$];
   logic [15:0] phy_cells[$];
   bit          phy_cell_loose[$];
   int          phy_frame_first_symbol[$];
@@ -745,8 +816,11 @@ module cwmb_tb;
             check_symbol = check_symbol + 1;
           end
         end
-      end else if (in_symbol && check_no_gap && ready === 1'b1) begin
-        report_error($sformatf("gap inside symbol %0d with %0d cells left", check_symbol, cells_left));
+      end else if (in_symbol && ready === 1'b1) begin
+        phy_symbol_idle[check_symbol] = phy_symbol_idle[check_symbol] + 1;
+        if (check_no_gap) begin
+          report_error($sformatf("gap inside symbol %0d with %0d cells left", check_symbol, cells_left));
+        end
       end
 
       // a strobe whose first cell does not come
@@ -784,6 +858,7 @@ module cwmb_tb;
         if (last_strobe_symbol >= 0 && phy_symbol_count[last_strobe_symbol] > spacing) begin
           spacing = phy_symbol_count[last_strobe_symbol];
         end
+        spacing = spacing + strobe_slack;
         if (strobe_target == overrun_symbol) begin
           spacing = 20;
         end
@@ -918,6 +993,7 @@ module cwmb_tb;
     phy_active = 1'b0;
     phy_symbol_count.delete();
     phy_symbol_frame.delete();
+    phy_symbol_idle.delete();
     phy_cells.delete();
     phy_cell_loose.delete();
     phy_frame_first_symbol.delete();
@@ -963,6 +1039,7 @@ module cwmb_tb;
     frame = phy_frame_symbols.size() - 1;
     phy_symbol_count.push_back(count);
     phy_symbol_frame.push_back(frame);
+    phy_symbol_idle.push_back(0);
     phy_frame_cells[frame] = phy_frame_cells[frame] + count;
   endtask
 
@@ -1413,6 +1490,41 @@ module cwmb_tb;
     status_words = '{32'h0001_0000};
     read_expect(12'h422, 8'h51, status_words);
     wait_answers("strobe overrun");
+  endtask
+
+  // Idle output cycles inside each symbol: none where the band rule holds, the worst elsewhere is the figure
+  task automatic run_band();
+    int    worst;
+    int    idle;
+    int    broken;
+    bit    met;
+    string line;
+    run_plain_case("band", 200000);
+    worst = 0;
+    broken = 0;
+    for (int f = 0; f < phy_frame_symbols.size(); f++) begin
+      line = "";
+      for (int k = 0; k < phy_frame_symbols[f]; k++) begin
+        idle = phy_symbol_idle[phy_frame_first_symbol[f] + k];
+        met = band_rule_met(f, k);
+        line = {line, met ? $sformatf(" %0d", idle) : $sformatf(" %0d*", idle)};
+        if (met && idle > 0) begin
+          report_error($sformatf("frame %0d symbol %0d meets the band rule but has %0d idle cycles", f, k, idle));
+        end
+        if (!met) begin
+          broken = broken + 1;
+          if (idle > worst) begin
+            worst = idle;
+          end
+        end
+      end
+      $display("INFO band frame %0d: idle cycles per symbol%s", f, line);
+    end
+    $display("INFO band: %0d symbols break the band rule (marked *)", broken);
+    if (broken == 0) begin
+      report_error("no symbol of the band case breaks the band rule, so the figure measures nothing");
+    end
+    $display("FIGURE band_idle_cycles %0d", worst);
   endtask
 
   // The first answer waits until the ingress FIFO has filled behind it
@@ -1906,6 +2018,7 @@ module cwmb_tb;
     strobe_continuous = 1'b0;
     check_no_gap = 1'b1;
     check_exact_latency = 1'b1;
+    strobe_slack = 0;
     overrun_symbol = -1;
 
     case (test_name)
@@ -1925,6 +2038,10 @@ module cwmb_tb;
         drive_gap_pct = 20;
         answer_ready_pct = 80;
         phy_ready_pct = 60;
+      end
+      "band": begin
+        check_no_gap = 1'b0;
+        strobe_slack = BAND_STROBE_SLACK;
       end
       default: begin
       end
@@ -1958,6 +2075,9 @@ module cwmb_tb;
       end
       "tables": begin
         run_plain_case("tables", 200000);
+      end
+      "band": begin
+        run_band();
       end
       "malformed": begin
         run_malformed();
