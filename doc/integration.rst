@@ -68,7 +68,67 @@ functional domains as in a core reset and refuses every transfer until the
 test ends. The profile tables lose their contents in the test, so the MAC must
 write them again before the next grant.
 
-5 East-edge pin order
+5 MAC configuration
+===================
+
+5.1 Band rule
+-------------
+
+The interleaver walks the granted minislots of each symbol two at a time, one
+MAP read per cycle, and keeps the entries of up to 16 reads queued ahead of the
+cell output. A read covers minislots 2w and 2w+1 of one grant, or only one of
+them where the grant starts on an odd minislot or ends on an even one. A read
+whose minislots hold no data cell in the symbol (loading 0 or 13 to 15, every
+column excluded, or every remaining column a pilot in that symbol) adds no
+cell. A long run of such reads therefore empties the queue, and phy_cell_valid
+falls inside the symbol, although no cell is lost or moved (interface
+specification, section 4.3).
+
+The MAC driver accepts a frame only when every symbol of it meets the band
+rule. The frame's reads of one symbol are taken in read order, the grants in
+order and their minislots ascending. A run of n consecutive reads without a
+data cell is allowed when each of the 24 reads in front of it (all reads in
+front, if there are fewer) holds at least r data cells in that symbol and n is
+at most the limit in the following table. A run that opens the symbol's read
+order needs no reads in front, because the interleaver walks it before the
+symbol's strobe.
+
+.. table:: Band rule, runs of reads without a data cell
+
+   ====================  ===========  ============================
+   Cells in each of the  Longest run  Longest run measured without
+   24 reads in front     allowed      idle cycles
+   ====================  ===========  ============================
+   0 or 1                0            6 (one cell)
+   2                     14           16
+   3                     25           29
+   4                     36           39
+   5                     47           53
+   6                     58           64
+   7                     69           77
+   8                     80           85
+   9                     91           95, the longest tried
+   10 or more            no limit     103, the geometry's longest
+   ====================  ===========  ============================
+
+The limit is 11r - 8 reads for r cells in each read in front, two reads below
+the shortest run measured to leave an idle cycle. A read of one cell adds one
+cell while the output sends one, so it never refills the queue, and no run may
+follow it within 24 reads. The 24 reads in front also refill the queue after an
+earlier run, for which 19 reads were enough at r = 2 and 15 at r = 3 and 4.
+
+Inside one grant, with c data cells in every minislot, each read holds 2c
+cells. A band of cell-less minislots behind 48 minislots of c cells each may
+then be 28, 72, 116 or 160 minislots long for c = 1 to 4 (measured limits 33,
+79, 129 and 171), and as long as the geometry allows for c = 5 or more.
+
+The measured runs come from the testbench's band run and from uncommitted
+variants of the band case in the same bench on the RTL (K = 4, M = 256, each
+symbol strobed 300 cycles after the previous symbol's cell count). A frame that
+breaks the rule still sends every cell of a symbol in order and in time, with
+at most 100 idle cycles in one symbol (specification, section 2.3).
+
+6 East-edge pin order
 =====================
 
 The PHY pins sit on the east edge just north of the frame buffer block. The
@@ -92,7 +152,7 @@ flow places them in the order of the following table, from north to south.
    11     phy_cell_data[5]
    =====  =================  =====  ======================
 
-6 Supply
+7 Supply
 ========
 
 The block has five VDD and five VSS taps on TopMetal2 at its north edge,
@@ -106,7 +166,7 @@ to it, so the chip's own budget must leave that share to the block. The
 planned peak power is 60 to 100 mW, about 21 mA per tap at 1.25 times
 100 mW (an estimate until the sign-off power run).
 
-7 Views
+8 Views
 =======
 
 The block is delivered with the views listed below. Each is built from a clean
