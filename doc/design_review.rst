@@ -200,11 +200,12 @@ following table.
        and in back-to-back symbols the late strobes were dropped.
      - serious
      - The interleaver reads both entries of a map word and drops words
-       without cells before its queue. A band longer than about 38
-       minislots right after a run of one-cell minislots still outruns the
-       queue's lookahead and leaves idle cycles. That limit stays open.
-     - unit bench of the cell path only; no bench run holds such a band
-       (open)
+       without cells before its queue. A run of cell-less minislots beyond
+       the band rule of the integration notes still outruns the queue and
+       leaves idle cycles, at most 100 in one symbol. That limit stays open
+       for frames that break the rule.
+     - test=band (frames at the rule's limits have no idle cycle, frames
+       beyond it up to 100 in one symbol; open)
    * - D3
      - rst_mac_n reached mac_in_tready only after the domain reset, two to
        three clk_mac edges later, so the MAC could push a word during its

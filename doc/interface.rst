@@ -343,6 +343,15 @@ minislots that are not granted in the frame produce no cells. The interleaver
 reads the frame's grant list, which the loader writes, so minislots that no
 grant of the frame names are never read.
 
+While phy_cell_ready is high the cells of a symbol leave one per cycle,
+provided the frame meets the band rule of the integration notes (runs of
+granted minislots without cells). In a symbol that breaks it, phy_cell_valid
+falls between two cells of the symbol while the interleaver walks such a run,
+for about one cycle per two minislots of the run less the cells queued in front
+of it. The block's geometry allows at most 100 such cycles in one symbol
+(specification, section 2.3, and the band run of the testbench). The cells and
+their order are unchanged.
+
 4.4 Cell format
 ---------------
 

@@ -179,9 +179,32 @@ therefore fails the goal. Both address generators deliver the next data
 position in every cycle, whatever the run of pilots or excluded columns,
 because a single lost cycle per minislot already costs about 4%. The
 interleaver reads the entries of two minislots per map read and keeps up to
-16 words of them queued. That covers an exclusion band of about 38 minislots
-even right after a run of minislots with one cell each in the symbol; a
-longer band in that case leaves idle cycles.
+16 words of them queued. A read whose minislots hold no cell in the symbol
+takes a cycle but adds no cell, so a run of n such reads leaves about n - N
+idle cycles, where N is the run that the cells queued in front of it cover. N
+is at least 11r - 6 reads when each read in front holds r cells (testbench band
+run and uncommitted variants of it). The geometry allows at most 128 reads
+per symbol (M = 256, K = 4). The queue is full behind 21 reads of one cell
+each (r = 1, N = 6), which leaves a run of at most 106 reads before the last
+read with a cell, so the longest idle run is 106 - 6 = 100 cycles per symbol,
+as the band run measures. Behind minislots of one cell each (r = 2, N = 16) a
+band of 220 minislots (110 reads) gives 93.
+
+At 25 kHz and 50 kHz subcarrier spacing the useful symbol period is 40 us and
+20 us, 4,600 and 2,300 clk_core cycles, so 100 idle cycles are 2.2% and 4.3%
+of it. A minislot without cells costs at most one walk cycle and gives up
+eight cell cycles, so a symbol with idle cycles still ends within the 2,048
+cycles of a fully loaded one (8 x 256), 89% of the shorter period, and no cell
+misses its symbol. The idle cycles only break the one cell per cycle inside a
+symbol of the interface specification (section 4.3), and the integration
+notes give the band rule under which they cannot occur.
+
+The pilot patterns and exclusion-band rules of the DOCSIS 3.1 Physical Layer
+Specification (CableLabs) could not be read here, because only its title page
+is stored, so the design assumes none of them. It accepts every pilot pattern
+and exclusion mask that a profile entry can hold, sends every cell in order,
+and keeps one cell per cycle inside a symbol for every frame that meets the
+band rule.
 
 3 Memories
 ==========
@@ -726,6 +749,7 @@ coded bits accepted at the PHY port over whole frames after the first fill,
 divided by their time at the bench's clock period, as the throughput figure.
 The same run gives the switching activity from which the peak window for
 power, IR and EM is taken. Other runs cover random grants and profiles, short
-grants, exclusion bands with the densest pilots, table writes and read-back,
-PHY stalls, each reset alone in mid-traffic with an access in the first cycle
-after it, MBIST, the TAP and malformed input.
+grants, exclusion bands with the densest pilots, long runs of minislots
+without cells behind sparse ones, table writes and read-back, PHY stalls, each
+reset alone in mid-traffic with an access in the first cycle after it, MBIST,
+the TAP and malformed input.
