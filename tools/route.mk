@@ -111,8 +111,19 @@ check-clocks: $(RESULTS_DIR)/reports/clocks.rpt
 # Hand-off views, one session for each corner or mode
 # ------------------------------------------------------------------
 
+# The final database's parasitics per corner, extracted as for the ECO, so that the timing views and the SPEF views
+# carry the wires that sign-off times
+VIEW_SPEF_DIR   := $(RESULTS_DIR)/$(FINAL_STAGE)_parasitics
+VIEW_SPEF_FILES := $(foreach corner,$(SIGNOFF_CORNERS),$(VIEW_SPEF_DIR)/$(corner).spef)
+
+$(VIEW_SPEF_FILES) &: $(RESULTS_DIR)/$(FINAL_STAGE).def flow/extract.tcl
+	mkdir -p $(RESULTS_DIR)/logs
+	EXTRACT_DIR=$(VIEW_SPEF_DIR) EXTRACT_DEF=$(RESULTS_DIR)/$(FINAL_STAGE).def EXTRACT_LEFS="$(GDS_LEFS)" THREADS=$(THREADS) \
+	$(EXTRACTOR) -no_splash -exit -log $(RESULTS_DIR)/logs/$(FINAL_STAGE)_extract.log flow/extract.tcl > /dev/null \
+	  || { tail -20 $(RESULTS_DIR)/logs/$(FINAL_STAGE)_extract.log; exit 1; }
+
 VIEW_ENV      = RESULTS_DIR=$(RESULTS_DIR) VIEWS_DIR=$(VIEWS_DIR) DESIGN_NAME=$(DESIGN_NAME) THREADS=$(THREADS) \
-                VIEW_STAGE=$(FINAL_STAGE)
+                VIEW_STAGE=$(FINAL_STAGE) VIEW_SPEF_DIR=$(VIEW_SPEF_DIR)
 
 $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v &: $(RESULTS_DIR)/$(FINAL_STAGE).odb flow/views.tcl
 	mkdir -p $(VIEWS_DIR)/logs
@@ -120,13 +131,14 @@ $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v &: $(RESULTS_DIR)/
 	$(LAYOUT) -exit -no_splash -log $(VIEWS_DIR)/logs/abstract.log flow/views.tcl > /dev/null \
 	  || { tail -20 $(VIEWS_DIR)/logs/abstract.log; exit 1; }
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.spef $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(RESULTS_DIR)/$(FINAL_STAGE).odb flow/views.tcl $(SDC_FILES)
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.spef $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(RESULTS_DIR)/$(FINAL_STAGE).odb flow/views.tcl $(SDC_FILES) \
+                                                                    $(VIEW_SPEF_FILES)
 	mkdir -p $(VIEWS_DIR)/logs
 	$(VIEW_ENV) VIEW_KIND=corner VIEW_CORNER=$* VIEW_MODE=func \
 	$(LAYOUT) -exit -no_splash -log $(VIEWS_DIR)/logs/corner_$*.log flow/views.tcl > /dev/null \
 	  || { tail -20 $(VIEWS_DIR)/logs/corner_$*.log; exit 1; }
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(RESULTS_DIR)/$(FINAL_STAGE).odb flow/views.tcl $(SDC_FILES)
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(RESULTS_DIR)/$(FINAL_STAGE).odb flow/views.tcl $(SDC_FILES) $(VIEW_SPEF_FILES)
 	mkdir -p $(VIEWS_DIR)/logs
 	$(VIEW_ENV) VIEW_KIND=mode VIEW_CORNER=slow VIEW_MODE=$* \
 	$(LAYOUT) -exit -no_splash -log $(VIEWS_DIR)/logs/mode_$*.log flow/views.tcl > /dev/null \
