@@ -17,7 +17,8 @@ include tools/scan_shift.mk
 include tools/netlist_sims.mk
 include tools/equivalence.mk
 
-.PHONY: all ci model-check cases rom lint bench early check-floorplan check-sram-inputs signoff own-checks clean
+.PHONY: all ci model-check cases rom lint bench early check-floorplan check-sram-inputs check-views compare-views \
+        update-views signoff own-checks clean
 
 all: place images check-floorplan check-scan gds images-final views
 
@@ -61,6 +62,29 @@ check-sram-inputs: $(SRAM_CHECK_DEF)
 	$(PYTHON) flow/check_sram_inputs.py --def $(SRAM_CHECK_DEF)
 
 # ------------------------------------------------------------------
+# Delivered views
+# ------------------------------------------------------------------
+
+VIEW_SDC_FILES := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode).sdc)
+VIEW_LIB_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
+
+# Constraints that stand alone, and the LEF pins against the integration notes' tables
+check-views: $(VIEW_SDC_FILES) $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v doc/integration.rst
+	$(PYTHON) flow/check_views.py --sdc $(VIEW_SDC_FILES) --lef $(VIEWS_DIR)/$(DESIGN_NAME).lef \
+	  --netlist $(VIEWS_DIR)/$(DESIGN_NAME).v --doc doc/integration.rst
+
+# Liberty port timing against the timing of a sign-off run that held the slack check
+SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/cwmb
+compare-views: $(VIEW_LIB_FILES) $(VIEWS_DIR)/$(DESIGN_NAME).v
+	$(PYTHON) flow/compare_views.py --signoff $(SIGNOFF_OUT) --views $(VIEWS_DIR) --work $(VIEWS_DIR)/compare \
+	  --table $(VIEWS_DIR)/compare/table.txt
+
+# The committed abstract and timing models, which every sign-off run holds to the built ones
+update-views: $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEW_LIB_FILES)
+	mkdir -p views
+	cp $^ views/
+
+# ------------------------------------------------------------------
 # Sign-off: the whole flow, the sign-off command and the own checks
 # ------------------------------------------------------------------
 
@@ -77,6 +101,8 @@ own-checks:
 	$(MAKE) reset-xcheck GATE_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) mbist-netlist GATE_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(PYTHON) flow/check_em.py --ir $(BUILD_DIR)/signoff/cwmb/ir || status=1; \
+	$(MAKE) check-views || status=1; \
+	$(MAKE) compare-views || status=1; \
 	exit $$status
 
 signoff: gds views timing-final
