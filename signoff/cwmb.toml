@@ -43,6 +43,20 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 # ------------------------------------------------------------------
+# Delivered views
+# ------------------------------------------------------------------
+
+# The abstract and the timing models are committed for chip integration; every run holds them to the ones that
+# make views has just built
+[[rebuilt]]
+committed = "views/cwmb.lef"
+built     = "build/views/cwmb.lef"
+
+[[rebuilt]]
+committed = "views/cwmb_*.lib"
+built     = "build/views/cwmb_*.lib"
+
+# ------------------------------------------------------------------
 # Decks
 # ------------------------------------------------------------------
 
