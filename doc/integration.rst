@@ -9,15 +9,17 @@ Roskilde-CWMB integration notes
 1 Block
 =======
 
-``cwmb`` is a hard macro of about 2.56 x 1.71 mm (the outline is fixed at RTL
-freeze), placed twice on the chip, once for each upstream channel. The MAC
-streams enter on the west edge, the PHY cell interface leaves on the east edge
-toward the mapper beside the upstream DAC, the test ports are on the south
-edge, and the supply taps are on the north edge. Signals use Metal1 to Metal5.
-TopMetal1 and TopMetal2 belong to the supply grid.
+``cwmb`` is a hard macro of 2777.28 x 1852.20 um, placed twice on the chip,
+once for each upstream channel. The MAC streams enter on the west edge, the
+PHY cell interface leaves on the east edge toward the mapper beside the
+upstream DAC, the test ports are on the south edge, and the supply taps are on
+the north edge. The signal pins are on Metal3 (west and east) and Metal2
+(south). The block uses Metal1 to Metal5 for signals and TopMetal1 and
+TopMetal2 for its supply grid, so the chip must not route over it on any of
+these layers.
 
-2 Clocks and resets
-===================
+2 Clocks, resets and port budgets
+=================================
 
 The clocks at the boundary are listed in the following table. Each enters on
 its own port and has its own tree inside the block.
@@ -32,40 +34,80 @@ its own port and has its own tree inside the block.
    test_tck  south       40 ns           asynchronous to both
    ========  ==========  ==============  ======================================
 
-The east ports are timed with 5.65 ns of input and output delay against the
-clock at the port, the west ports with 4.5 ns and the south ports with 40% of
-their clock's period. The chip must deliver clk_core to the PHY's mapper and
-to the block with the skew that these budgets assume. clk_core enters beside
-the PHY pins for that reason.
+The port budgets count from the mean clock arrival at the block's own
+registers, not from the clock at the port. They are given in the following
+table with the load on each port. Every input is timed as driven by an
+sg13g2_buf_4. A minimum delay of 0 means that the chip must hold an input
+until the block's registers are clocked.
 
-rst_core_n, rst_mac_n and test_trst_n may be asserted asynchronously and for
-any length. Each is synchronized inside, so the chip needs no reset
-synchronizer of its own. A reset of one domain alone is allowed in operation,
-and its outcome is given in the interface specification. The block does not
-need both resets together at power-up, but each must be asserted at least once
-with its clock running before traffic starts.
+.. table:: Port budgets
+
+   ============================  ========  ===============  ===============  =====
+   Ports                         Clock     Input max, min   Output max, min  Load
+   ============================  ========  ===============  ===============  =====
+   mac_in_*, mac_out_*           clk_mac   4.5, 0 ns        4.5, 0 ns        10 fF
+   phy_*                         clk_core  5.65, 0 ns       5.65, 0 ns       20 fF
+   test_tms, test_tdi, test_tdo  test_tck  16, 0 ns         16, 0 ns         10 fF
+   test_scan_*                   clk_core  40% period, 0    40% period, 0    10 fF
+   ============================  ========  ===============  ===============  =====
+
+The mean clock arrival after the clock port's edge is given below for each
+corner (run rNN). The Liberty models hold these insertion delays in their
+arcs, so the chip times the block's ports with the models and its own clock
+at the block's clock pins. The budgets assume that the PHY's mapper and the
+MAC clock their registers at the block's mean arrival, so the chip's tree must
+balance their clocks against the block's clock pins plus these delays.
+clk_core enters beside the PHY pins to keep that tree short.
+
+.. table:: Mean clock arrival at the block's registers
+
+   ========  ========  ========  ========
+   Clock     slow      typical   fast
+   ========  ========  ========  ========
+   clk_core  1.640 ns  1.058 ns  0.723 ns
+   clk_mac   0.715 ns  0.460 ns  0.314 ns
+   test_tck  0.730 ns  0.466 ns  0.314 ns
+   ========  ========  ========  ========
+
+rst_core_n and rst_mac_n may be asserted and released asynchronously, for any
+length. Each is synchronized inside, so the chip needs no reset synchronizer
+of its own, and need not time these pins against a clock. The setup arcs that
+the Liberty models give them come from the block's internal bound of one
+clk_core period between each pin and its synchronizer. test_trst_n resets the
+TAP directly and may be asserted asynchronously. Its release must either meet
+the recovery arcs that the Liberty models give it against test_tck or come
+while test_tck is stopped.
+
+A reset of one domain alone is allowed in operation, and its outcome is given
+in the interface specification, section 'Resets'. The block does not need both
+resets together at power-up, but each must be asserted at least once with its
+clock running before traffic starts.
 
 3 Scan
 ======
 
 Full scan uses eight chains on test_scan_in[7:0] and test_scan_out[7:0], with
-test_mode = 1 and test_scan_en = 1 in shift. In shift both functional clocks
-run at 25 MHz from one tester clock and are timed as related.
+test_mode = 1 and test_scan_en = 1 in shift. Each chain holds 1,308 or 1,309
+flops (run r06), and one lock-up latch stands where a chain changes clock. In
+shift both functional clocks run at 25 MHz from one tester clock and are timed
+as related. The scan outputs are 0 whenever test_mode = 0.
 
-The constraints cover shift only. In capture, only one of clk_core and clk_mac
-may be pulsed in each capture cycle, because hold between the two domains is
-not checked for capture. The pattern generator must be set up with this rule.
-Chains that cross between the domains have lock-up latches.
+Capture is not a timing mode of its own, and hold between clk_core and
+clk_mac is not checked for it. In each capture cycle only one of the two
+clocks may therefore be pulsed. The pattern generator must be set up with
+this rule.
 
 4 MBIST
 =======
 
 MBIST is started and read through the TAP (instructions MBIST_CTRL and
-MBIST_STATUS). It runs at speed on clk_core, so clk_core must run at its
-functional frequency during the test, and clk_mac may run or stop. The
-test may be started with traffic on the streams. The block then holds both
-functional domains as in a core reset and refuses every transfer until the
-test ends. The profile tables lose their contents in the test, so the MAC must
+MBIST_STATUS). It runs at speed on clk_core for about 5,100 cycles, so
+clk_core must run at its functional frequency during the test, and clk_mac may
+run or stop. The test may be started with traffic on the streams. The block
+then holds both functional domains as in a core reset and refuses every
+transfer until the test ends. A passing test reads done = 1 and fail = 0 in
+MBIST_STATUS, whose layout is given in the interface specification, section
+'TAP'. The profile tables lose their contents in the test, so the MAC must
 write them again before the next grant.
 
 5 MAC configuration
@@ -131,68 +173,106 @@ at most 100 idle cycles in one symbol (specification, section 2.3).
 6 East-edge pin order
 =====================
 
-The PHY pins sit on the east edge just north of the frame buffer block. The
-flow places them in the order of the following table, from north to south.
+The PHY pins sit on the east edge just north of the frame buffer block, on
+Metal3 at a pitch of 4.2 um. Each pin is 1.0 um long and 0.4 um wide and ends
+at x = 2777.28 um. The following table gives their order from north to south
+with the centre of each pin.
 
 .. table:: East-edge pins, north to south
 
-   =====  =================  =====  ======================
-   Order  Pin                Order  Pin
-   =====  =================  =====  ======================
-   1      phy_cell_data[15]  12     phy_cell_data[4]
-   2      phy_cell_data[14]  13     phy_cell_data[3]
-   3      phy_cell_data[13]  14     phy_cell_data[2]
-   4      phy_cell_data[12]  15     phy_cell_data[1]
-   5      phy_cell_data[11]  16     phy_cell_data[0]
-   6      phy_cell_data[10]  17     phy_cell_valid
-   7      phy_cell_data[9]   18     phy_cell_ready
-   8      phy_cell_data[8]   19     phy_sym_strobe
-   9      phy_cell_data[7]   20     clk_core
-   10     phy_cell_data[6]   21     rst_core_n
-   11     phy_cell_data[5]
-   =====  =================  =====  ======================
+   =====  =================  =======  =====  =================  =======
+   Order  Pin                y (um)   Order  Pin                y (um)
+   =====  =================  =======  =====  =================  =======
+   1      phy_cell_data[15]  1069.32  12     phy_cell_data[4]   1023.12
+   2      phy_cell_data[14]  1065.12  13     phy_cell_data[3]   1018.92
+   3      phy_cell_data[13]  1060.92  14     phy_cell_data[2]   1014.72
+   4      phy_cell_data[12]  1056.72  15     phy_cell_data[1]   1010.52
+   5      phy_cell_data[11]  1052.52  16     phy_cell_data[0]   1006.32
+   6      phy_cell_data[10]  1048.32  17     phy_cell_valid     1002.12
+   7      phy_cell_data[9]   1044.12  18     phy_cell_ready     997.92
+   8      phy_cell_data[8]   1039.92  19     phy_sym_strobe     993.72
+   9      phy_cell_data[7]   1035.72  20     clk_core           989.52
+   10     phy_cell_data[6]   1031.52  21     rst_core_n         985.32
+   11     phy_cell_data[5]   1027.32
+   =====  =================  =======  =====  =================  =======
 
 7 Supply
 ========
 
-The block has five VDD and five VSS taps on TopMetal2 at its north edge,
-alternating VDD and VSS, where the chip's TopMetal2 straps cross that edge.
-Each tap is planned at least 10 um wide. Nothing feeds the block from the
-south, where the PHY's analog supplies own the top metals.
+The block's only supply pins are five VDD and five VSS taps on TopMetal2 at its
+north edge, alternating VDD and VSS. They are the pins VDD and VSS of the LEF
+abstract, each with five shapes. Each tap is 12 um wide, reaches 20 um into
+the block and lands on its own rail's TopMetal1 straps through a TopVia2
+array. The following table gives the taps from west to east.
+
+.. table:: Supply taps on TopMetal2, west to east
+
+   ===  ===  ========  ========  ========  ========
+   Tap  Net  x0 (um)   x1 (um)   y0 (um)   y1 (um)
+   ===  ===  ========  ========  ========  ========
+   1    VDD  294.00    306.00    1832.20   1852.20
+   2    VSS  384.00    396.00    1832.20   1852.20
+   3    VDD  834.00    846.00    1832.20   1852.20
+   4    VSS  924.00    936.00    1832.20   1852.20
+   5    VDD  1374.00   1386.00   1832.20   1852.20
+   6    VSS  1464.00   1476.00   1832.20   1852.20
+   7    VDD  1959.00   1971.00   1832.20   1852.20
+   8    VSS  2004.00   2016.00   1832.20   1852.20
+   9    VDD  2499.00   2511.00   1832.20   1852.20
+   10   VSS  2544.00   2556.00   1832.20   1852.20
+   ===  ===  ========  ========  ========  ========
+
+The chip must feed every tap from a TopMetal2 strap of the same rail that
+crosses the north edge over the tap's full width. Nothing may feed the block
+from the south, where the PHY's analog supplies own the top metals, or from
+the west and east edges.
 
 The block's static IR limit is 2% of 1.2 V (24 mV) per rail at 1.25 times its
 peak power, measured from its taps inward. The chip's drop up to the taps adds
-to it, so the chip's own budget must leave that share to the block. The
-planned peak power is 60 to 100 mW, about 21 mA per tap at 1.25 times
-100 mW (an estimate until the sign-off power run).
+to it, so the chip's own budget must leave that share to the block.
+
+The figures at the peak window are derived in the power analysis, section
+'Electromigration and drop at the peak window'. At 1.25 times the peak power
+of ... mW, each rail carries ... mA, the worst static drop is ... mV on VDD and
+... mV on VSS, and the worst grid segment or via carries ...% of its share of
+the technology LEF's DC limit (run rNN).
 
 8 Views
 =======
 
-The block is delivered with the views listed below. Each is built from a clean
-checkout by ``make`` and the installed tools.
+The block is delivered with the views listed in the following table. All are
+built by ``make views`` from the final database. The LEF abstract and the
+Liberty models are also kept in the repository under views/, and every
+sign-off run checks that they equal the ones just built.
 
 .. table:: Delivered views
 
-   ==============  ==============================  ==========================
-   View            Content                         Target
-   ==============  ==============================  ==========================
-   GDS             final layout                    ``make views``
-   LEF             abstract with pins and taps     ``make views``
-   Liberty         one model per corner            ``make views``
-                   (slow, typical, fast)
-   Netlist         final Verilog netlist           ``make views``
-   SPEF            parasitics per corner           ``make views``
-   SDC             one file per mode               ``make views``
-                   (func, shift, mbist)
-   ==============  ==============================  ==========================
+   =======  ===================================  ==============================
+   View     Files                                Content
+   =======  ===================================  ==============================
+   GDS      cwmb.gds                             final layout
+   LEF      cwmb.lef (views/)                    abstract with pins and taps
+   Liberty  cwmb_slow.lib, cwmb_typ.lib,         timing model of the func mode
+            cwmb_fast.lib (views/)               per corner
+   Netlist  cwmb.v                               final netlist without fill
+   SPEF     cwmb_slow.spef, cwmb_typ.spef,       parasitics per corner
+            cwmb_fast.spef
+   SDC      cwmb_func.sdc, cwmb_shift.sdc,       constraints per mode
+            cwmb_mbist.sdc
+   =======  ===================================  ==============================
 
-``make signoff`` rebuilds the block from RTL to GDS and runs the sign-off
-checks. The views are written under build/views/, which is never committed.
-They are taken from the database after the ECO stage, which repairs hold
-and slew on parasitics extracted as sign-off extracts them. The SPEF views
-come from the layout tool's own extraction with the kit's one rule set, so
-the three corners hold the same wires, and they take the via resistance of
-the flow's RC settings, a tenth of the technology LEF's. Timed with them, the
-block reads hold about 0.04 ns better than sign-off does. The Liberty models
-are written for the func mode.
+The corners are the kit's slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
+fast (1.32 V, -40 C) ones. Each Liberty model is written in a session that
+holds its corner alone, with parasitics extracted as sign-off extracts them,
+which are also the SPEF views. The models' clock-to-output arcs are nominal
+and take the chip's own OCV derate (the block is signed off with 5%), while
+their setup and hold arcs already hold the block's derated paths. Timed so,
+with sign-off's budgets, drivers and loads, the models give every PHY port's
+slack within 5 ps of the block's sign-off timing at all three corners, and
+every MAC port's within 15 ps (run rNN). The MAC ports differ more, most
+likely because clk_mac reaches its first tree buffer over about 640 um of
+wire, whose 81 fF a timing model can only give as the pin's capacitance.
+
+The SDC views hold each mode's constraints as the timer resolved them at the
+slow corner, with every budget referred to the register clock pin nearest the
+mean arrival. They name no file and stand alone.
