@@ -36,6 +36,7 @@ module dispatcher (
   // Table writes
   output logic        tw_valid,
   input  logic        tw_ready,
+  input  logic        tw_busy,
   output logic [12:0] tw_addr,
   output logic [31:0] tw_data,
 
@@ -61,7 +62,8 @@ module dispatcher (
     ST_SKIP    = 4'd5,
     ST_TW_ADDR = 4'd6,
     ST_TW_DATA = 4'd7,
-    ST_RR      = 4'd8
+    ST_RR      = 4'd8,
+    ST_TW_WAIT = 4'd9
   } state_t;
 
   localparam logic [3:0] TYPE_GRANT = 4'd1;
@@ -220,8 +222,16 @@ module dispatcher (
           remaining_next  = remaining_q - 16'd1;
           table_addr_next = table_addr_q + 13'd1;
           if (remaining_one) begin
-            state_next = ST_HEADER;
+            state_next = ST_TW_WAIT;
           end
+        end
+      end
+
+      // The last word may still wait for its MAP SRAM. A grant taken now
+      // could mark its profile in use and so drop that word.
+      ST_TW_WAIT: begin
+        if (!tw_busy) begin
+          state_next = ST_HEADER;
         end
       end
 

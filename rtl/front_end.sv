@@ -116,6 +116,7 @@ module front_end (
 
   logic        tw_valid;
   logic        tw_ready;
+  logic        tw_busy;
   logic [12:0] tw_addr;
   logic [31:0] tw_data;
   logic        rr_valid;
@@ -276,6 +277,7 @@ module front_end (
     .own_busy        (own_busy),
     .tw_valid        (tw_valid),
     .tw_ready        (tw_ready),
+    .tw_busy         (tw_busy),
     .tw_addr         (tw_addr),
     .tw_data         (tw_data),
     .rr_valid        (rr_valid),
@@ -300,6 +302,7 @@ module front_end (
     .core_hold         (core_hold),
     .tw_valid          (tw_valid),
     .tw_ready          (tw_ready),
+    .tw_busy           (tw_busy),
     .tw_addr           (tw_addr),
     .tw_data           (tw_data),
     .rr_valid          (rr_valid),

@@ -10,6 +10,7 @@ module table_port (
   // Table writes
   input  logic         tw_valid,
   output logic         tw_ready,
+  output logic         tw_busy,
   input  logic [12:0]  tw_addr,
   input  logic [31:0]  tw_data,
 
@@ -152,6 +153,7 @@ module table_port (
   // Writes wait for the answer in progress, so a read sees the table as it
   // was when it was requested.
   assign tw_ready = ~write_valid_q & answer_idle & ~core_hold;
+  assign tw_busy  = write_valid_q;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
