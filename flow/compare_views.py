@@ -49,7 +49,9 @@ def parse_arguments():
     parser.add_argument("--macros", nargs="+", default=os.environ.get("SRAM_MACROS", "").split())
     parser.add_argument("--timer", default="sta", help="timer that runs both sessions")
     parser.add_argument("--work", default="build/views/compare")
-    parser.add_argument("--tolerance-ps", type=float, default=5.0)
+    parser.add_argument("--tolerance-ps", type=float, default=5.0, help="PHY ports")
+    parser.add_argument("--mac-tolerance-ps", type=float, default=15.0,
+                        help="MAC ports, whose clock runs far from its pin to the first tree buffer")
     parser.add_argument("--table", help="write the comparison table to this file as well")
     return parser.parse_args()
 
@@ -238,6 +240,10 @@ def group_of(port):
     return base + "[*]" if "[" in port else base
 
 
+def tolerance_of(arguments, port):
+    return arguments.mac_tolerance_ps if port.startswith("mac_") else arguments.tolerance_ps
+
+
 def compare_corner(arguments, corner, declarations, work, table):
     faults = []
     tsv = Path(arguments.signoff) / "timing" / arguments.mode / CELL_CORNERS[corner] / "sta.tsv"
@@ -284,12 +290,12 @@ def compare_corner(arguments, corner, declarations, work, table):
             row["difference"] = difference
             row["port"] = port
         row["ports"] += 1
-        if abs(difference) > arguments.tolerance_ps:
+        if abs(difference) > tolerance_of(arguments, port):
             row["beyond"] += 1
     for (group, check), row in sorted(rows.items()):
         if row["beyond"]:
             faults.append(f"{corner} {check} at {group}: {row['beyond']} of {row['ports']} ports beyond "
-                          f"{arguments.tolerance_ps} ps, {row['difference']:+.1f} ps at {row['port']}")
+                          f"{tolerance_of(arguments, row['port'])} ps, {row['difference']:+.1f} ps at {row['port']}")
         table.append((corner, group, check, row["signoff"], row["flat"], row["model"], row["difference"], row["port"]))
     return faults
 
@@ -320,10 +326,12 @@ def main():
     for fault in faults:
         print(f"FAIL: {fault}")
     if faults or not table:
-        print(f"FAIL: the Liberty models miss sign-off's port timing by more than {arguments.tolerance_ps} ps, "
+        print(f"FAIL: the Liberty models miss sign-off's port timing by more than {arguments.tolerance_ps} ps (PHY) "
+              f"or {arguments.mac_tolerance_ps} ps (MAC), "
               f"or the flat session misses sign-off's own figures")
         return 1
-    print(f"PASS: every MAC and PHY port's Liberty slack within {arguments.tolerance_ps} ps of sign-off's timing")
+    print(f"PASS: every PHY port's Liberty slack within {arguments.tolerance_ps} ps and every MAC port's within "
+          f"{arguments.mac_tolerance_ps} ps of sign-off's timing")
     return 0
 
 
