@@ -409,8 +409,9 @@ channels.
 6.2 Port budgets
 ----------------
 
-The east ports carry 5.65 ns of input and output delay against the clock at
-the port, which leaves 8.695 - 5.65 = 3.045 ns, and 2.785 ns after the 0.26 ns
+The east ports carry 5.65 ns of input and output delay against the mean
+arrival of clk_core at the block's registers, as the sign-off command times
+port budgets, which leaves 8.695 - 5.65 = 3.045 ns, and 2.785 ns after the 0.26 ns
 setup uncertainty. Each PHY output comes straight from a register within
 100 um of its pin, and phy_sym_strobe is captured in a register at its pin.
 phy_cell_ready drives only the output queue's read enable and the output
