@@ -200,11 +200,10 @@ symbol of the interface specification (section 4.3), and the integration
 notes give the band rule under which they cannot occur.
 
 The pilot patterns and exclusion-band rules of the DOCSIS 3.1 Physical Layer
-Specification (CableLabs) could not be read here, because only its title page
-is stored, so the design assumes none of them. It accepts every pilot pattern
-and exclusion mask that a profile entry can hold, sends every cell in order,
-and keeps one cell per cycle inside a symbol for every frame that meets the
-band rule.
+Specification (CableLabs) could not be read here, so the design assumes none
+of them. It accepts every pilot pattern and exclusion mask that a profile
+entry can hold, sends every cell in order, and keeps one cell per cycle inside
+a symbol for every frame that meets the band rule.
 
 3 Memories
 ==========
