@@ -713,15 +713,19 @@ following table gives the smallest tap and via array that carry it.
      - 4 cuts
 
 The LEF format defines a cut layer's DC current density per square micron of
-cut, but the kit's figures are per-cut values: 0.4 for a 0.19 um cut of Via1
+cut, but the kit's figures are per-via values: 0.4 for a 0.19 um cut of Via1
 to Via4, the current that a minimum-width Metal2 to Metal5 wire carries, and
-10 for a 0.9 um TopVia2 cut. Read per square micron, a Via4 cut would carry
-14 uA, a tenth of the minimum Metal1 wire it joins. The design therefore reads
-each cut layer's figure as the limit of one cut, as the sign-off command's
-documentation does; the kit's own statement of the unit could not be read
-here. Under the per-area reading the grid's Via4 arrays on the SRAM supply
-pins would carry about six times their allowed current. The taps are planned
-at least 10 um wide with TopVia2 arrays of at least 16 cuts.
+10 for a 0.9 um TopVia2 cut. The SG13G2 Process Specification, section 2.15
+(Maximum Current Densities), states the unit. It rates Via1 to Via4 at
+0.4 mA, TopVia1 at 1.4 mA and TopVia2 at 10 mA per via, Metal1 at 0.36 mA
+for widths of 0.16 to 0.36 um and Metal2 to Metal5 at 0.6 mA for widths of
+0.2 to 0.3 um, all for 11 years at 105 C. The via ratings are the LEF's
+figures read per via, and the design reads them so. The EM script holds
+these via ratings and stops when the LEF's differ. For narrow Metal1 to
+Metal5 wires the LEF's 1 and 2 mA/um give at most the rated current, so the
+LEF is the stricter limit there. The requirements' 60% derating covers the
+step from these ratings to 125 C junction over a 15-year life. The taps are
+planned at least 10 um wide with TopVia2 arrays of at least 16 cuts.
 
 10 Test
 =======

@@ -32,6 +32,11 @@ BUCKET_UM = 50.0
 ARRAY_MARGIN_UM = 2.0
 SNAP_UM = 1.0
 
+# Cut ratings in mA per via, SG13G2 Process Specification, section 2.15. The
+# technology LEF's DCCURRENTDENSITY of a cut layer must equal them, because the
+# check reads that figure per cut, not per square micron as the LEF format has it.
+CUT_RATINGS_MA = {"Via1": 0.4, "Via2": 0.4, "Via3": 0.4, "Via4": 0.4, "TopVia1": 1.4, "TopVia2": 10.0}
+
 
 class CheckError(Exception):
     pass
@@ -41,7 +46,7 @@ def flow_home():
     return os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 
 
-def parse_arguments():
+def parse_arguments(argv=None):
     parser = argparse.ArgumentParser(description="Supply current density and IR drop at 1.25 times peak power")
     parser.add_argument("--ir", default="build/signoff/cwmb/ir", help="folder with NET.current.csv and NET.voltage.csv")
     parser.add_argument("--def", dest="def_file", default=None,
@@ -55,11 +60,9 @@ def parse_arguments():
     parser.add_argument("--scale", type=float, default=1.25, help="current and drop scale over the analysed power")
     parser.add_argument("--em-fraction", type=float, default=0.60, help="share of the LEF's DC limit allowed")
     parser.add_argument("--drop-limit-mv", type=float, default=24.0, help="drop allowed per rail at the scaled power")
-    parser.add_argument("--cut-limit", choices=["cut", "area"], default="cut",
-                        help="read a cut layer's DCCURRENTDENSITY in mA per cut or in mA per square micron of cut")
     parser.add_argument("--worst", type=int, default=10, help="items listed per net")
     parser.add_argument("--report", default=None, help="JSON report; default: check_em.json beside the current files")
-    return parser.parse_args()
+    return parser.parse_args(argv)
 
 
 # ------------------------------------------------------------------
@@ -122,6 +125,17 @@ def read_tech_lef(path):
                 layers[current]["dc"] = float(tokens[2])
     for name, layer in layers.items():
         layer["level"] = order.index(name)
+
+    # Cut limits against the process specification's ratings
+    for name, rating in CUT_RATINGS_MA.items():
+        if name not in layers or layers[name]["type"] != "CUT":
+            raise CheckError(f"{path} has no cut layer {name}")
+        if layers[name]["dc"] is None or abs(layers[name]["dc"] - rating) > 1e-9:
+            raise CheckError(f"{path}: the DC limit of {name} is {layers[name]['dc']}, the process "
+                             f"specification rates it at {rating:g} mA per via")
+    for name, layer in layers.items():
+        if layer["type"] == "CUT" and layer["dc"] is not None and name not in CUT_RATINGS_MA:
+            raise CheckError(f"{path}: the DC limit of cut layer {name} has no rating to be read against")
     return layers, vias
 
 
@@ -489,14 +503,12 @@ def check_net(net, arguments, layers, text, scale, vias, macros, macro_places):
         metal[layer].add(rect, min(rect[2] - rect[0], rect[3] - rect[1]))
     arrays = defaultdict(RectIndex)
     array_cuts = []
-    cut_areas = {}
     for name, x, y in placed_vias:
         cuts = defaultdict(list)
         for layer, rect in vias[name]:
             moved = [rect[0] + x, rect[1] + y, rect[2] + x, rect[3] + y]
             if layers.get(layer, {}).get("type") == "CUT":
                 cuts[layer].append(((moved[0] + moved[2]) / 2, (moved[1] + moved[3]) / 2))
-                cut_areas[layer] = (moved[2] - moved[0]) * (moved[3] - moved[1])
             elif layer in layers:
                 metal[layer].add(moved, min(moved[2] - moved[0], moved[3] - moved[1]))
             else:
@@ -609,9 +621,7 @@ def check_net(net, arguments, layers, text, scale, vias, macros, macro_places):
         limit = layers[row["layer"]]["dc"]
         if limit is None:
             raise CheckError(f"the technology LEF gives {row['layer']} no DC current limit")
-        # The kit's cut figures are read per cut by default; --cut-limit area reads them per square micron of cut
-        per_cut = limit * (cut_areas[row["layer"]] if arguments.cut_limit == "area" else 1.0)
-        allowed = arguments.em_fraction * per_cut * row["cuts"]
+        allowed = arguments.em_fraction * limit * row["cuts"]
         items.append({"kind": "via", "layer": row["layer"], "at": row["at"], "cuts": round(row["cuts"], 2),
                       "array_cuts": row["array_cuts"], "basis": row["basis"],
                       "current_ma": row["current_ma"], "allowed_ma": allowed, "use": row["current_ma"] / allowed})
@@ -641,32 +651,38 @@ def check_drop(net, arguments):
             "pass": drop_mv * arguments.scale <= arguments.drop_limit_mv}
 
 
+def read_inputs(arguments):
+    """Technology LEF, cell and macro LEFs and the analysed DEF."""
+    layers, tech_vias = read_tech_lef(arguments.tech_lef)
+    macro_lefs = arguments.macro_lef
+    if macro_lefs is None:
+        design = json.loads((ROOT / "design.json").read_text())
+        pdk = os.environ.get("PDK_ROOT", "/opt/pdk")
+        macro_lefs = [f"{flow_home()}/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"]
+        macro_lefs += [f"{pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/lef/{name}.lef" for name in design["macros"]]
+    macros = {}
+    for path in macro_lefs:
+        macros.update(read_macro_lef(path))
+
+    # The layout folder can be rebuilt after a run, so the default is sign-off's own export
+    if arguments.def_file is None:
+        arguments.def_file = str(Path(arguments.ir).parent / "layout" / "final.def")
+    if not Path(arguments.def_file).is_file():
+        raise CheckError(f"missing {arguments.def_file}")
+    text, scale = def_sections(arguments.def_file)
+    vias = def_vias(text, scale, tech_vias)
+    macro_places = def_macros(text, scale, macros)
+    return layers, text, scale, vias, macros, macro_places
+
+
 def main():
     arguments = parse_arguments()
     os.chdir(ROOT)
-    report = {"scale": arguments.scale, "em_fraction": arguments.em_fraction, "cut_limit": arguments.cut_limit,
+    report = {"scale": arguments.scale, "em_fraction": arguments.em_fraction, "cut_limit": "mA per via",
               "nets": {}}
     failed = []
     try:
-        layers, tech_vias = read_tech_lef(arguments.tech_lef)
-        macro_lefs = arguments.macro_lef
-        if macro_lefs is None:
-            design = json.loads((ROOT / "design.json").read_text())
-            pdk = os.environ.get("PDK_ROOT", "/opt/pdk")
-            macro_lefs = [f"{flow_home()}/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"]
-            macro_lefs += [f"{pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/lef/{name}.lef" for name in design["macros"]]
-        macros = {}
-        for path in macro_lefs:
-            macros.update(read_macro_lef(path))
-        # The layout folder can be rebuilt after a run, so the default is sign-off's own export
-        if arguments.def_file is None:
-            arguments.def_file = str(Path(arguments.ir).parent / "layout" / "final.def")
-        if not Path(arguments.def_file).is_file():
-            raise CheckError(f"missing {arguments.def_file}")
-        text, scale = def_sections(arguments.def_file)
-        vias = def_vias(text, scale, tech_vias)
-        macro_places = def_macros(text, scale, macros)
-
+        layers, text, scale, vias, macros, macro_places = read_inputs(arguments)
         for net in arguments.nets:
             items, links = check_net(net, arguments, layers, text, scale, vias, macros, macro_places)
             drop = check_drop(net, arguments)
