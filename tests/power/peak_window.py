@@ -40,6 +40,8 @@ def parse_arguments():
     parser.add_argument("--step-ns", type=float, default=100.0)
     parser.add_argument("--after-frame", type=int, default=1,
                         help="windows start at or after this frame's first strobe")
+    parser.add_argument("--busy", help="search only while this signal below --scope is 1 (its first such "
+                                       "interval), instead of from --after-frame to the end of the workload")
     parser.add_argument("--report", default="build/power/peak_window.json")
     parser.add_argument("--keep-vcd", action="store_true", help="keep the dump after the count")
     return parser.parse_args()
@@ -51,7 +53,7 @@ def parse_arguments():
 
 def run_simulation(work, plusargs):
     simulate = os.environ.get("ACTIVITY_SIM", str(ROOT / "tools" / "activity_sim.sh"))
-    vcd = work / "workload.vcd"
+    vcd = work / "activity.vcd"
     log = work / "bench.log"
     command = [simulate, str(work / "sim"), str(vcd)] + plusargs.split()
     print("peak_window: " + " ".join(command), flush=True)
@@ -66,7 +68,7 @@ def run_simulation(work, plusargs):
 # Bench log: pass verdict, period, frame strobes, end of the workload
 # ------------------------------------------------------------------
 
-def read_bench_log(path, after_frame):
+def read_bench_log(path, after_frame, busy):
     text = Path(path).read_text()
     lines = text.splitlines()
     if "BENCH PASS" not in lines or any("BENCH FAIL" in line for line in lines):
@@ -76,6 +78,8 @@ def read_bench_log(path, after_frame):
     if not period:
         raise CheckError(f"{path} gives no clk_core period")
     period_ns = float(period.group(1))
+    if busy:
+        return {"period_ns": period_ns, "frames": None, "start_ns": None, "end_ns": None, "strobes_ns": []}
 
     strobes = {}
     for match in re.finditer(r"INFO frame (\d+) \((\d+) cells\): input closed at cycle (\d+), "
@@ -94,6 +98,7 @@ def read_bench_log(path, after_frame):
         "frames": len(strobes),
         "start_ns": strobes[after_frame] * period_ns,
         "end_ns": float(done.group(1)),
+        "strobes_ns": [round(strobes[frame] * period_ns, 3) for frame in sorted(strobes)],
     }
 
 
@@ -101,8 +106,11 @@ def read_bench_log(path, after_frame):
 # Dump: toggles per bin, in total and per unit below the scope
 # ------------------------------------------------------------------
 
-def count_toggles(path, scope, step_ns):
+def count_toggles(path, scope, step_ns, busy=None):
     scope_path = scope.split(".")
+    busy_path = scope_path + busy.split(".") if busy else None
+    busy_code = None
+    busy_edges = []
     signals = {}
     units = []
     unit_index = {}
@@ -134,6 +142,10 @@ def count_toggles(path, scope, step_ns):
                 stack.pop()
             elif keyword == "$var":
                 kind, width, code = tokens[1], int(tokens[2]), tokens[3]
+                if busy_path and stack + [tokens[4]] == busy_path:
+                    if width != 1:
+                        raise CheckError(f"{busy} is {width} bits wide, not one")
+                    busy_code = code
                 # The simulator may dump more than the named scope, so only the design's signals count
                 if kind == "real" or stack[:len(scope_path)] != scope_path:
                     continue
@@ -150,6 +162,8 @@ def count_toggles(path, scope, step_ns):
             raise CheckError(f"{path} has no timescale")
         if not signals:
             raise CheckError(f"{path} holds no signal below {scope}")
+        if busy_path and busy_code is None:
+            raise CheckError(f"{path} holds no signal {busy} below {scope}")
 
         # Value changes; an unknown bit counts no toggle, a bus pads with its leading bit
         bin_ps = step_ns * 1000.0
@@ -175,6 +189,8 @@ def count_toggles(path, scope, step_ns):
                 continue
             if first in "01xzXZ":
                 code = line[1:].strip()
+                if code == busy_code:
+                    busy_edges.append((end_time / 1000.0, first))
                 entry = signals.get(code)
                 if entry is None:
                     continue
@@ -218,7 +234,21 @@ def count_toggles(path, scope, step_ns):
         "signals": len(signals),
         "bits": bits,
         "end_ns": end_time / 1000.0,
+        "busy_edges": busy_edges,
     }
+
+
+def busy_interval(edges, busy):
+    """First interval in which the signal is 1, in ns."""
+    start = None
+    for time_ns, value in edges:
+        if value == "1" and start is None:
+            start = time_ns
+        elif value != "1" and start is not None:
+            return start, time_ns
+    if start is None:
+        raise CheckError(f"{busy} is never 1 in the dump")
+    raise CheckError(f"{busy} is still 1 at the end of the dump")
 
 
 # ------------------------------------------------------------------
@@ -289,8 +319,10 @@ def main():
             vcd, log = run_simulation(work, arguments.plusargs)
         if not vcd.is_file():
             raise CheckError(f"no dump at {vcd}")
-        run = read_bench_log(log, arguments.after_frame)
-        counts = count_toggles(vcd, arguments.scope, arguments.step_ns)
+        run = read_bench_log(log, arguments.after_frame, arguments.busy)
+        counts = count_toggles(vcd, arguments.scope, arguments.step_ns, arguments.busy)
+        if arguments.busy:
+            run["start_ns"], run["end_ns"] = busy_interval(counts["busy_edges"], arguments.busy)
         peak = find_peak(counts, run, arguments.window_ns, arguments.step_ns)
     except (CheckError, OSError) as error:
         print(f"peak_window: FAIL {error}")
@@ -300,6 +332,7 @@ def main():
         "plusargs": arguments.plusargs if not arguments.vcd else None,
         "vcd": str(vcd) if arguments.vcd else None,
         "scope": arguments.scope,
+        "busy": arguments.busy,
         "signals": counts["signals"],
         "bits": counts["bits"],
         "period_ns": run["period_ns"],
@@ -307,6 +340,7 @@ def main():
         "step_ns": arguments.step_ns,
         "search_from_ns": round(run["start_ns"], 3),
         "search_to_ns": run["end_ns"],
+        "first_strobes_ns": run["strobes_ns"],
         **peak,
     }
     report_path = ROOT / arguments.report
@@ -316,15 +350,18 @@ def main():
         vcd.unlink()
 
     print(f"peak_window: {counts['signals']} signals, {counts['bits']} bits below {arguments.scope}")
-    print(f"peak_window: searched {run['start_ns']:.1f} to {run['end_ns']:.1f} ns "
-          f"(frame {arguments.after_frame} first strobe to the end of the workload)")
+    if arguments.busy:
+        reason = f"while {arguments.busy} is 1"
+    else:
+        reason = f"frame {arguments.after_frame} first strobe to the end of the workload"
+    print(f"peak_window: searched {run['start_ns']:.1f} to {run['end_ns']:.1f} ns ({reason})")
     print(f"peak_window: {peak['windows']} windows of {arguments.window_ns:g} ns at {arguments.step_ns:g} ns steps")
     print(f"peak_window: peak {peak['toggles']} toggles, mean {peak['mean_toggles']}, "
           f"lowest {peak['lowest_toggles']}, peak/mean {peak['peak_over_mean']}")
     for unit in peak["units"][:6]:
         print(f"peak_window:   {unit['unit']:<24} {unit['toggles']:>9}")
     print(f"peak_window: report {report_path}")
-    print("For signoff/cwmb.toml [power]:")
+    print("For the sign-off configuration's [power]:")
     print(f"from_ns = {peak['from_ns']:g}")
     print(f"to_ns   = {peak['to_ns']:g}")
     return 0
