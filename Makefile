@@ -18,7 +18,7 @@ include tools/netlist_sims.mk
 include tools/equivalence.mk
 
 .PHONY: all ci model-check cases rom lint bench early check-floorplan check-sram-inputs check-views compare-views \
-        update-views signoff own-checks clean
+        update-views signoff own-checks clean peak-window power-windows power-mbist power-report
 
 all: place images check-floorplan check-scan gds images-final views
 
@@ -116,6 +116,41 @@ signoff: gds views timing-final
 # ------------------------------------------------------------------
 
 ci: model-check bench place check-floorplan check-scan check-sram-inputs equivalence early
+
+# ------------------------------------------------------------------
+# Power, IR drop and EM report
+# ------------------------------------------------------------------
+
+POWER_DIR := $(BUILD_DIR)/power
+POWER_RUN ?= $(BUILD_DIR)/signoff/cwmb
+MBIST_RUN ?= $(POWER_DIR)/mbist_run
+RUN_NAME  ?= $(notdir $(POWER_RUN))
+
+peak-window:
+	THREADS=$(THREADS) $(PYTHON) tests/power/peak_window.py --report $(POWER_DIR)/peak_window.json
+	THREADS=$(THREADS) $(PYTHON) tests/power/peak_window.py --plusargs "+test=mbist +period_ns=8.695" \
+	  --busy u_test_ctrl.u_mbist.running_q --work $(POWER_DIR)/mbist_activity \
+	  --report $(POWER_DIR)/peak_window_mbist.json
+
+# The second and third highest windows get a power run each, from a copy of the configuration
+power-windows:
+	mkdir -p $(POWER_DIR)/windows
+	for window in $$($(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	    print(" ".join("%d:%d" % (entry["from_ns"], entry["from_ns"] + report["window_ns"]) \
+	                   for entry in report["runners_up"][1:3]))' $(POWER_DIR)/peak_window.json); do \
+	  start=$${window%:*}; \
+	  sed -e "s/^from_ns = .*/from_ns = $$start/" -e "s/^to_ns   = .*/to_ns   = $${window#*:}/" \
+	    -e 's/^include = /name    = "cwmb"\ninclude = /' $(CONFIG) > $(POWER_DIR)/windows/w$$start.toml; \
+	  signoff run $(POWER_DIR)/windows/w$$start.toml --only power -j $(THREADS) --out $(POWER_DIR)/windows/w$$start || exit 1; \
+	done
+
+power-mbist:
+	signoff run signoff/cwmb_mbist_power.toml --only power,ir -j $(THREADS) --out $(MBIST_RUN)
+
+power-report:
+	$(PYTHON) flow/power_report.py $(POWER_RUN) --name $(RUN_NAME) $(if $(COMMIT),--commit $(COMMIT)) \
+	  $(foreach run,$(wildcard $(POWER_DIR)/windows/w*[0-9]),--window-run $(run)) \
+	  --mbist-run $(MBIST_RUN) --out doc/power.rst --images doc/images
 
 clean:
 	rm -rf $(BUILD_DIR)/generated $(SYNTH_DIR) $(RESULTS_DIR) $(BUILD_DIR)/signoff $(SCAN_DIR) \
