@@ -54,8 +54,8 @@ mode     = "mbist"
 
 # Peak switching window while the MBIST controller runs March C- on all 14 SRAMs, found by
 # tests/power/peak_window.py --plusargs "+test=mbist +period_ns=8.695" --busy u_test_ctrl.u_mbist.running_q
-from_ns = 177100
-to_ns   = 178100
+from_ns = 168200
+to_ns   = 169200
 
 # The north-edge taps of the placed design, as in signoff/cwmb.toml
 sources.VDD = [["TopMetal2",  300.0, 1842.2], ["TopMetal2",  840.0, 1842.2], ["TopMetal2", 1380.0, 1842.2],
