@@ -330,6 +330,23 @@ def case_tables():
     changed = [0x000B, 0x0002, 0x000C, 0x0007]
     stream += grant_packet(rng, 4, 4, 2, 1, changed, symbols, patterns, tag=16)
     stream += read_request(ADDRESS_STATUS, 2, tag=17)
+
+    # Table write while the loader holds the MAP SRAM
+    # Profiles 4 and 5 share MAP SRAM 2. The loader reads one entry a cycle for
+    # about 128 cycles through the 112 empty minislots that open the next frame.
+    # That frame's 36 burst words bring the one-word write to profile 5 near the
+    # middle of the walk, so the write still waits for the SRAM when the grant
+    # naming profile 5 arrives.
+    walk = [0xFF04] * 112 + [0xF004] * 16
+    narrow = [0xF00C] * 8
+    widened = narrow[:6] + [0x0003, 0x000C]
+    stream += write_profile(5, narrow)
+    stream += write_profile(4, walk)
+    stream += grant_packet(rng, 0, minislots, 4, 1, walk, symbols, patterns, tag=18)
+    stream += table_write(128 * 5 + 3, pack_entries(widened[6:]))
+    stream += grant_packet(rng, 0, 8, 5, 1, widened, symbols, patterns, tag=19)
+    stream += read_request(128 * 5 + 3, 1, tag=20)
+    stream += read_request(ADDRESS_STATUS, 2, tag=21)
     return stream
 
 
