@@ -347,6 +347,13 @@ def case_tables():
     stream += grant_packet(rng, 0, 8, 5, 1, widened, symbols, patterns, tag=19)
     stream += read_request(128 * 5 + 3, 1, tag=20)
     stream += read_request(ADDRESS_STATUS, 2, tag=21)
+
+    # Read request while a write waits for the MAP SRAM
+    # The same walk in profile 6 holds MAP SRAM 3, which also holds the general table.
+    stream += write_profile(6, walk)
+    stream += grant_packet(rng, 0, minislots, 6, 1, walk, symbols, patterns, tag=22)
+    stream += table_write(ADDRESS_GENERAL + 0x70, [0x13579BDF])
+    stream += read_request(ADDRESS_GENERAL + 0x70, 1, tag=23)
     return stream
 
 
