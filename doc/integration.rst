@@ -131,9 +131,10 @@ rule. The frame's reads of one symbol are taken in read order, the grants in
 order and their minislots ascending. A run of n consecutive reads without a
 data cell is allowed when each of the 24 reads in front of it (all reads in
 front, if there are fewer) holds at least r data cells in that symbol and n is
-at most the limit in the following table. A run that opens the symbol's read
-order needs no reads in front, because the interleaver walks it before the
-symbol's strobe.
+at most the limit in the following table. The read order runs on from one
+symbol to the next, so a run that opens a symbol counts the last reads of the
+symbol before it in front of it. With strobes back to back the interleaver
+walks such a run while the earlier symbol's cells still leave.
 
 .. table:: Band rule, runs of reads without a data cell
 
@@ -166,9 +167,14 @@ then be 28, 72, 116 or 160 minislots long for c = 1 to 4 (measured limits 33,
 
 The measured runs come from the testbench's band run and from uncommitted
 variants of the band case in the same bench on the RTL (K = 4, M = 256, each
-symbol strobed 300 cycles after the previous symbol's cell count). A frame that
-breaks the rule still sends every cell of a symbol in order and in time, with
-at most 100 idle cycles in one symbol (specification, section 2.3).
+symbol strobed 300 cycles after the previous symbol's cell count). Runs that
+open a symbol were not measured at the limit. In a trial with strobes back to
+back, a symbol that opened with a run of 60 reads behind reads of 4 cells, over
+the limit of 36, sent its first cell late and missed the next strobe. A frame
+that breaks the rule still sends every cell of a symbol in order, with at most
+100 idle cycles inside one symbol (specification, section 2.3), but a run that
+opens a symbol can then also delay the symbol's first cell past the fixed
+strobe latency when the strobes come back to back.
 
 6 East-edge pin order
 =====================
