@@ -609,9 +609,12 @@ and rise to TopMetal1.
 9.2 Power estimate
 ------------------
 
-The first peak power estimate is 60 to 100 mW, to be replaced by the first
-activity-based figure from the sustained bench run. The SRAM part is derived
-from the typical Liberty's access energies, so it is an estimate.
+The peak power was first estimated at 60 to 100 mW. The activity-based
+figure from the sustained bench run, with the peak window and the power of
+each group, is given in cwmb Power, IR Drop and Electromigration, section 2.
+The SRAM part below is derived from the typical Liberty's access energies, so
+it is an estimate. The sign-off power run gives the SRAMs less, about 8 mW,
+because the estimate counts every access at its full energy.
 
 .. list-table:: SRAM power at the peak workload (typical corner, estimate)
    :header-rows: 1
