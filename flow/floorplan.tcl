@@ -26,14 +26,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Core at 53% utilization, 3:2 wide; the die is the core, so macros can sit flush with its edges
+# The die is the core, so macros can sit flush with its edges. The outline was sized at the RTL freeze for 53%
+# utilization at 3:2 and is kept fixed since, so a later netlist only moves the utilization.
 set utilization 0.53
-set aspect      1.5
-set site_width  0.48
-set row_height  3.78
 set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_width  [expr {$site_width * round(sqrt($aspect * $core_area) / $site_width)}]
-set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
+set core_width  2777.28
+set core_height 1852.20
 initialize_floorplan -die_area "0 0 $core_width $core_height" -core_area "0 0 $core_width $core_height" -site CoreSite
 
 # Tracks on the cells' pin grid
@@ -53,7 +51,7 @@ puts $report [format "%-26s %12d" "flops counted as scan" $flops]
 puts $report [format "%-26s %12.1f um2" "cell area (scan)" $cell_area]
 puts $report [format "%-26s %12.1f um2" "macro area" $macro_area]
 puts $report [format "%-26s %12.2f" "target utilization" $utilization]
-puts $report [format "%-26s %12.1f um2" "core area target" $core_area]
+puts $report [format "%-26s %12.1f um2" "core area at 53%" $core_area]
 puts $report [format "%-26s %12.2f um" "core width" $core_width]
 puts $report [format "%-26s %12.2f um" "core height" $core_height]
 puts $report [format "%-26s %12.4f" "aspect (width/height)" [expr {$core_width / $core_height}]]
