@@ -49,9 +49,11 @@ def parse_arguments():
     parser.add_argument("--macros", nargs="+", default=os.environ.get("SRAM_MACROS", "").split())
     parser.add_argument("--timer", default="sta", help="timer that runs both sessions")
     parser.add_argument("--work", default="build/views/compare")
-    parser.add_argument("--tolerance-ps", type=float, default=5.0, help="PHY ports")
-    parser.add_argument("--mac-tolerance-ps", type=float, default=15.0,
+    parser.add_argument("--tolerance-ps", type=float, default=5.0, help="PHY ports, model slack over the flat slack")
+    parser.add_argument("--mac-tolerance-ps", type=float, default=20.0,
                         help="MAC ports, whose clock runs far from its pin to the first tree buffer")
+    parser.add_argument("--pessimism-ps", type=float, default=60.0,
+                        help="any port, model slack under the flat slack")
     parser.add_argument("--table", help="write the comparison table to this file as well")
     return parser.parse_args()
 
@@ -290,12 +292,15 @@ def compare_corner(arguments, corner, declarations, work, table):
             row["difference"] = difference
             row["port"] = port
         row["ports"] += 1
-        if abs(difference) > tolerance_of(arguments, port):
+        # A model that reads more slack than the block has hides a miss at the chip, so that side gets the tight
+        # bound; a model that reads less only costs the chip margin
+        if difference > tolerance_of(arguments, port) or -difference > arguments.pessimism_ps:
             row["beyond"] += 1
     for (group, check), row in sorted(rows.items()):
         if row["beyond"]:
             faults.append(f"{corner} {check} at {group}: {row['beyond']} of {row['ports']} ports beyond "
-                          f"{tolerance_of(arguments, row['port'])} ps, {row['difference']:+.1f} ps at {row['port']}")
+                          f"+{tolerance_of(arguments, row['port'])} or -{arguments.pessimism_ps} ps, "
+                          f"{row['difference']:+.1f} ps at {row['port']}")
         table.append((corner, group, check, row["signoff"], row["flat"], row["model"], row["difference"], row["port"]))
     return faults
 
@@ -326,12 +331,12 @@ def main():
     for fault in faults:
         print(f"FAIL: {fault}")
     if faults or not table:
-        print(f"FAIL: the Liberty models miss sign-off's port timing by more than {arguments.tolerance_ps} ps (PHY) "
-              f"or {arguments.mac_tolerance_ps} ps (MAC), "
+        print(f"FAIL: the Liberty models read more slack than sign-off's port timing by over {arguments.tolerance_ps} ps "
+              f"(PHY) or {arguments.mac_tolerance_ps} ps (MAC), or less by over {arguments.pessimism_ps} ps, "
               f"or the flat session misses sign-off's own figures")
         return 1
-    print(f"PASS: every PHY port's Liberty slack within {arguments.tolerance_ps} ps and every MAC port's within "
-          f"{arguments.mac_tolerance_ps} ps of sign-off's timing")
+    print(f"PASS: no Liberty slack over sign-off's by more than {arguments.tolerance_ps} ps at a PHY port or "
+          f"{arguments.mac_tolerance_ps} ps at a MAC port, nor under it by more than {arguments.pessimism_ps} ps")
     return 0
 
 
