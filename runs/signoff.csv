@@ -1,4 +1,5 @@
 name,figure,value
+cwmb,bench_band_idle_cycles,100
 cwmb,bench_throughput_mbps,1380.1
 cwmb,cell_area_um2,1.18837e+06
 cwmb,core_area_um2,5.14408e+06
