@@ -83,6 +83,112 @@ for name, (pin_purpose, drawing_purpose) in read_map(map_file).items():
             copied += 1
 print(f"stream_gds: {len(used)} cell masters, {copied} pin shapes copied to drawing")
 
+# ------------------------------------------------------------------
+# Metal fill
+# ------------------------------------------------------------------
+
+# Fill goes on each metal's filler datatype and never on a device layer, because every row is taken by cells. The
+# SRAMs draw Metal1 to Metal4 at over 35% themselves and get no fill on those layers. Past the squares, strips along
+# the routing direction take the channels between wires.
+# layer: tiles by pass (um), space between tiles, space to drawn metal and to the die edge, kept off the SRAMs
+FILL_RULES = {
+    "Metal1":    ([(4.0, 2.0), (1.2, 2.0), (1.2, 1.2)], 0.50, 0.50, True),
+    "Metal2":    ([(2.4, 2.4), (1.0, 4.8), (1.2, 1.2)], 0.50, 0.50, True),
+    "Metal3":    ([(2.4, 2.4), (4.8, 1.0), (1.2, 1.2)], 0.50, 0.50, True),
+    "Metal4":    ([(2.4, 2.4), (1.0, 4.8), (1.2, 1.2)], 0.50, 0.50, True),
+    "Metal5":    ([(2.4, 2.4), (4.8, 1.0), (1.2, 1.2)], 0.50, 0.50, False),
+    "TopMetal1": ([(5.0, 10.0)],                        3.10, 3.10, False),
+    "TopMetal2": ([(10.0, 5.0)],                        3.10, 3.10, False),
+}
+
+
+# Layer and datatype of each line of the stream map, by name and purpose list
+def read_purposes(path):
+    purposes = {}
+    with open(path) as stream:
+        for line in stream:
+            fields = line.split()
+            if len(fields) == 4 and not line.startswith("#"):
+                purposes[(fields[0], fields[1])] = (int(fields[2]), int(fields[3]))
+    return purposes
+
+
+# Block macros in the LEF files: the SRAMs
+def block_macros(paths):
+    names = set()
+    for path in paths:
+        macro = None
+        with open(path) as stream:
+            for line in stream:
+                fields = line.split()
+                if len(fields) >= 2 and fields[0] == "MACRO":
+                    macro = fields[1]
+                elif macro and fields[:2] == ["CLASS", "BLOCK"]:
+                    names.add(macro)
+    return names
+
+
+def um(value):
+    return int(round(value / layout.dbu))
+
+
+def region_of(layer_datatype):
+    index = layout.find_layer(*layer_datatype)
+    return pya.Region() if index is None else pya.Region(top_cell.begin_shapes_rec(index))
+
+
+# One pass of tiles where they fit whole; returns what is left, one space off the tiles
+def place_tiles(holder, region, layer_datatype, width, height, space):
+    tile = layout.create_cell(f"fill_{layer_datatype[0]}_{width}x{height}")
+    footprint = pya.Box(0, 0, um(width), um(height))
+    tile.shapes(layout.layer(*layer_datatype)).insert(footprint)
+    row = pya.Vector(um(width + space), 0)
+    column = pya.Vector(0, um(height + space))
+    margin = pya.Vector(um(space), um(space))
+    parts = pya.Region()
+    untouched = pya.Region()
+    holder.fill_region(region, tile.cell_index(), footprint, row, column, None, parts, margin, untouched)
+    return parts + untouched
+
+
+purposes = read_purposes(map_file)
+metals = read_map(map_file)
+die = region_of(purposes[("DIEAREA", "ALL")]).bbox()
+if die.empty():
+    fail(f"no die area in {def_file}")
+
+sram_names = block_macros(lef_files)
+sram_boxes = pya.Region()
+for instance in top_cell.each_inst():
+    if instance.cell.name in sram_names:
+        sram_boxes.insert(instance.bbox())
+if sram_boxes.is_empty():
+    fail(f"no SRAM instance in {top_name}")
+print(f"stream_gds: {sram_boxes.count()} SRAMs kept clear of fill on the layers they draw")
+
+# Tiles are placed in a holder and flattened into the top cell, so the GDS has no cell that the database lacks
+holder = layout.create_cell("fill_holder")
+for name, (tiles, space, clearance, off_srams) in FILL_RULES.items():
+    fill_layer = purposes[(name, "FILL")]
+    pin_layer, drawing_layer = metals[name]
+    drawn = (region_of(drawing_layer) + region_of(pin_layer)).merged()
+    blocked = drawn.sized(um(clearance))
+    if off_srams:
+        blocked += sram_boxes
+    free = pya.Region(die.enlarged(-um(clearance), -um(clearance))) - blocked
+    for width, height in tiles:
+        free = place_tiles(holder, free, fill_layer, width, height, space)
+
+    filled = pya.Region(holder.begin_shapes_rec(layout.layer(*fill_layer))).area()
+    print(f"stream_gds: {name:<9} {100.0 * drawn.area() / die.area():5.1f}% drawn, "
+          f"{100.0 * (drawn.area() + filled) / die.area():5.1f}% with fill")
+
+holder.flatten(True)
+for index in layout.layer_indexes():
+    if not holder.shapes(index).is_empty():
+        top_cell.shapes(index).insert(holder.shapes(index))
+holder.delete()
+
 # Only the design's tree goes out
 for cell in list(layout.top_cells()):
     if cell.cell_index() != top_cell.cell_index():
