@@ -469,8 +469,14 @@ clock tree and input slews at the block's pins. The ECO stage repairs hold on
 parasitics extracted before its own reroute, and the rerouted nets then read
 differently at sign-off. In run r06 a repair to 0.05 ns gave +0.029 ns at
 sign-off, a loss of 0.021 ns. The ECO therefore repairs every endpoint below
-0.10 ns, which keeps the 0.05 ns after twice that loss. Setup keeps about
-0.9 ns in func and mbist, so the hold buffers cost no setup repair.
+0.10 ns, which keeps the 0.05 ns after twice that loss.
+
+Setup is signed off with at least 0.9 ns in func and mbist, a tenth of the
+period kept for the chip's own OCV and clock tree. The ECO stage repairs setup
+to 1.0 ns on the same parasitics before the hold repair, because a few long
+nets read slower there than the routing stage estimated them. With the frozen
+outline and the table-write fix, the dispatcher's paths to the MAP SRAM inputs
+kept only 0.2 ns before that repair.
 
 7 Floorplan
 ===========

@@ -71,11 +71,13 @@ foreach net [$block getNets] {
   }
 }
 
-# Slew and capacitance with a tenth of each limit in hand, then hold with 100 ps at every corner, a margin derived in the
-# specification's section on timing. Setup has about 1 ns to spare, so hold repair needs no setup repair beside it. Left
-# to itself, the repair also pads ends that already meet the margin (about 600 buffers for 43 ends under it);
-# ECO_HOLD_OPTIONS, set in the tool's make include, keeps it to those.
+# Slew and capacitance with a tenth of each limit in hand, setup to 1.0 ns, then hold with 100 ps at every corner, both
+# margins derived in the specification's section on timing. The routed parasitics can show a few long nets slower than
+# the routing stage saw them (0.2 ns of setup left on the dispatcher's paths to the MAP inputs once). Left to itself, the
+# hold repair also pads ends that already meet the margin (about 600 buffers for 43 ends under it); ECO_HOLD_OPTIONS,
+# set in the tool's make include, keeps it to those.
 repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 1.0
 set hold_options [expr {[info exists ::env(ECO_HOLD_OPTIONS)] ? $::env(ECO_HOLD_OPTIONS) : ""}]
 repair_timing -hold -hold_margin 0.10 {*}$hold_options
 report_slack 9_eco_repaired

@@ -16,6 +16,12 @@ global_connect
 # Port buffers, then slew, capacitance and fan-out repair
 estimate_parasitics -placement
 buffer_ports
+
+# Later repairs could hang a load beside the port buffer (a TAP flop's reset once sat on test_trst_n itself); each input
+# port net keeps its single buffer
+foreach net [get_nets -of_objects [all_inputs -no_clocks]] {
+  set_dont_touch $net
+}
 repair_design
 
 # Legalization
