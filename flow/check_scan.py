@@ -188,7 +188,9 @@ class Netlist:
 # ------------------------------------------------------------------
 
 def net_source(netlist, net):
-    # Port or cell that drives a net, followed back through buffers and delay cells but no inverter
+    # Port or cell that drives a net, followed back through buffers, delay cells and inverter pairs; a source reached
+    # through an odd number of inverters is named as inverted
+    inverted = False
     for _ in range(64):
         if net is None:
             return ("none", "")
@@ -197,10 +199,11 @@ def net_source(netlist, net):
             return ("net", net)
         inst, pin = driver
         if inst == "PIN":
-            return ("port", pin)
+            return ("inverted port" if inverted else "port", pin)
         through = netlist.pass_through(inst)
-        if through is None or through[2] or pin != through[1]:
-            return ("cell", inst)
+        if through is None or pin != through[1]:
+            return ("inverted cell" if inverted else "cell", inst)
+        inverted ^= through[2]
         net = netlist.net_of(inst, through[0])
     raise CheckError(f"buffer path back from {net} too deep")
 
