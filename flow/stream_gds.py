@@ -166,8 +166,9 @@ if sram_boxes.is_empty():
     fail(f"no SRAM instance in {top_name}")
 print(f"stream_gds: {sram_boxes.count()} SRAMs kept clear of fill on the layers they draw")
 
-# Tiles are placed in a holder and flattened into the top cell, so the GDS has no cell that the database lacks
-holder = layout.create_cell("fill_holder")
+# Each polygon gets its own tile origin, so tiles of neighbouring polygons can come closer than the space: any tile
+# that does, or that touches another, is dropped. The rest go into the top cell as plain shapes, so the GDS has no
+# cell that the database lacks.
 for name, (tiles, space, clearance, off_srams) in FILL_RULES.items():
     fill_layer = purposes[(name, "FILL")]
     pin_layer, drawing_layer = metals[name]
@@ -176,18 +177,20 @@ for name, (tiles, space, clearance, off_srams) in FILL_RULES.items():
     if off_srams:
         blocked += sram_boxes
     free = pya.Region(die.enlarged(-um(clearance), -um(clearance))) - blocked
+    holder = layout.create_cell(f"fill_{name}")
     for width, height in tiles:
         free = place_tiles(holder, free, fill_layer, width, height, space)
 
-    filled = pya.Region(holder.begin_shapes_rec(layout.layer(*fill_layer))).area()
+    placed = pya.Region(holder.begin_shapes_rec(layout.layer(*fill_layer)))
+    placed.merged_semantics = False
+    merged = placed.merged()
+    crowded = merged.space_check(um(space)).edges() + merged.interacting(placed, 2).edges()
+    kept = placed.not_interacting(crowded)
+    top_cell.shapes(layout.layer(*fill_layer)).insert(kept)
     print(f"stream_gds: {name:<9} {100.0 * drawn.area() / die.area():5.1f}% drawn, "
-          f"{100.0 * (drawn.area() + filled) / die.area():5.1f}% with fill")
-
-holder.flatten(True)
-for index in layout.layer_indexes():
-    if not holder.shapes(index).is_empty():
-        top_cell.shapes(index).insert(holder.shapes(index))
-holder.delete()
+          f"{100.0 * (drawn.area() + kept.area()) / die.area():5.1f}% with fill, "
+          f"{placed.count() - kept.count()} of {placed.count()} tiles dropped for space")
+    holder.prune_cell()
 
 # Only the design's tree goes out
 for cell in list(layout.top_cells()):
