@@ -51,8 +51,9 @@ until the block's registers are clocked.
    test_scan_*                   clk_core  40% period, 0    40% period, 0    10 fF
    ============================  ========  ===============  ===============  =====
 
-The mean clock arrival after the clock port's edge is given below for each
-corner (run rNN). The Liberty models hold these insertion delays in their
+The mean clock arrival after the clock port's edge at the registers of each
+clock's ports is given below for each corner (run r08, sign-off's clocks
+check). The Liberty models hold these insertion delays in their
 arcs, so the chip times the block's ports with the models and its own clock
 at the block's clock pins. The budgets assume that the PHY's mapper and the
 MAC clock their registers at the block's mean arrival, so the chip's tree must
@@ -64,9 +65,9 @@ clk_core enters beside the PHY pins to keep that tree short.
    ========  ========  ========  ========
    Clock     slow      typical   fast
    ========  ========  ========  ========
-   clk_core  1.640 ns  1.058 ns  0.723 ns
-   clk_mac   0.715 ns  0.460 ns  0.314 ns
-   test_tck  0.730 ns  0.466 ns  0.314 ns
+   clk_core  1.701 ns  1.106 ns  0.766 ns
+   clk_mac   0.725 ns  0.469 ns  0.324 ns
+   test_tck  0.906 ns  0.582 ns  0.400 ns
    ========  ========  ========  ========
 
 rst_core_n and rst_mac_n may be asserted and released asynchronously, for any
@@ -273,11 +274,15 @@ holds its corner alone, with parasitics extracted as sign-off extracts them,
 which are also the SPEF views. The models' clock-to-output arcs are nominal
 and take the chip's own OCV derate (the block is signed off with 5%), while
 their setup and hold arcs already hold the block's derated paths. Timed so,
-with sign-off's budgets, drivers and loads, the models give every PHY port's
-slack within 5 ps of the block's sign-off timing at all three corners, and
-every MAC port's within 15 ps (run rNN). The MAC ports differ more, most
+with sign-off's budgets, drivers and loads, the models give the slack of
+phy_cell_data, phy_cell_valid and phy_sym_strobe within 3.7 ps of the block's
+sign-off timing at all three corners (run r08, ``make compare-views``). The
+MAC ports read up to 16.3 ps more slack in the models than in the block, most
 likely because clk_mac reaches its first tree buffer over about 640 um of
-wire, whose 81 fF a timing model can only give as the pin's capacitance.
+wire, whose 81 fF a timing model can only give as the pin's capacitance. The
+hold checks of phy_cell_ready and mac_out_tready read 39.9 ps and 52.2 ps less
+slack in the models, which only costs the chip margin. The chip should keep
+20 ps of its own hold and setup margin on the MAC ports.
 
 The SDC views hold each mode's constraints as the timer resolved them at the
 slow corner, with every budget referred to the register clock pin nearest the
