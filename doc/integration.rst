@@ -238,11 +238,14 @@ The block's static IR limit is 2% of 1.2 V (24 mV) per rail at 1.25 times its
 peak power, measured from its taps inward. The chip's drop up to the taps adds
 to it, so the chip's own budget must leave that share to the block.
 
-The figures at the peak window are derived in the power analysis, section
-'Electromigration and drop at the peak window'. At 1.25 times the peak power
-of ... mW, each rail carries ... mA, the worst static drop is ... mV on VDD and
-... mV on VSS, and the worst grid segment or via carries ...% of its share of
-the technology LEF's DC limit (run rNN).
+The figures at the peak window are derived in cwmb Power, IR Drop and
+Electromigration (sections 2 to 4). At 1.25 times the peak power of 79.7 mW,
+each rail carries 83 mA through its five taps, the worst static drop is
+7.77 mV on VDD and 8.11 mV on VSS, and the worst item, a Metal1 cell supply
+pin, carries 91.0% of its share of the technology LEF's DC limit, 54.6% of
+the limit itself (run r08). MBIST at the full clk_core rate draws 141.5 mW
+and drops 15.1 mV at 1.25 times its peak window, within the 24 mV, so it
+needs no lower clock.
 
 8 Views
 =======
