@@ -214,3 +214,94 @@ following table.
      - The west port registers are cleared by the pin at once. A core reset
        still reaches clk_mac only through the flush handshake.
      - test=reset_mac (passes, checked from the first edge)
+
+3 Findings of the release closure
+=================================
+
+Closing the block for release found the cases below. Runs r08 and r09 are
+the release candidate's whole sign-off run and the release run on the same
+build.
+
+.. list-table:: Findings of the release closure
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - C1
+     - Hold was signed off with +0.029 ns at the fast corner. The ECO stage
+       repaired to 0.05 ns before its own reroute, and the chip times the
+       block again flat, so the margin could vanish at the chip.
+     - serious
+     - The ECO stage repairs hold to 0.10 ns, derived in the
+       specification (section 6.4), so that sign-off keeps at least
+       0.05 ns at the fast corner in every mode.
+     - sign-off slack check, r08 (see the run record for before and after)
+   * - C2
+     - The RTL comparison of the final netlist is not a full proof: 89 of
+       about 35,000 compare points rest on random cycles.
+     - minor
+     - None possible by a flow setting. The points are registers fed by
+       sums of several words (the 32-bit population counts of the pilot
+       symbols, the 8-column cell sums of the loader, interleaver and
+       framer) and one LDPC shift register bit. Synthesis rebuilds each
+       sum as one adder tree, which the comparison's proof cannot match to
+       the RTL's chain. The project's own equivalence check proves the
+       placed netlist equal to the RTL, and sign-off proves the final
+       netlist equal to the synthesized one.
+     - sign-off rtl check (note kept), make equivalence, sign-off equiv
+       check, r08
+   * - C3
+     - A run of minislots without cells longer than the interleaver's
+       look-ahead, right behind minislots of one cell each, leaves idle
+       output cycles. Whether a DOCSIS configuration reaches it could not
+       be settled, because the DOCSIS 3.1 Physical Layer Specification's
+       pilot patterns and exclusion-band rules could not be read here.
+     - minor
+     - The integration notes give the MAC driver a band rule under which
+       no frame has an idle cycle, and the specification (section 2.3)
+       shows that a frame breaking it still ends every symbol within the
+       symbol period, with at most 100 idle cycles. A run that opens a
+       symbol over the limit can delay its first cell when strobes come
+       back to back. The row stays open for frames that break the rule.
+     - test=band (frames at the rule's limits have no idle cycle; open
+       beyond it)
+   * - C4
+     - A table write followed at once by a grant naming the same profile,
+       while the loader kept that MAP SRAM busy, lost its last word: the
+       grant marked the profile in use before the word was written, and
+       the frame was built from the stale entry. No bench run wrote a
+       table after its first grant.
+     - serious
+     - The dispatcher waits after the last word of a table write until
+       the table port has written it (an RTL change after the freeze).
+       A read answer in the table port still starts without its own
+       ready, which the wait now makes unreachable.
+     - test=tables (fails on the RTL before the fix, passes after), r08
+   * - C5
+     - The kit's extra DRC rules and the density rules had never run on
+       the layout. On the layout of r07 the density rules found 92
+       markers: every metal under its global minimum and 84 windows of
+       800 um under 25%. The block had no metal fill.
+     - serious
+     - The GDS merge fills Metal1 to TopMetal2 on each metal's filler
+       datatype, away from drawn metal and the die edge and off the SRAMs
+       on Metal1 to Metal4, and drops tiles that come closer than the
+       filler space to another tile (a first fill broke it 221 times). The
+       global Activ density stays 1.67 points short, because every row is
+       taken by cells, and is left to the chip's own fill (listed in
+       signoff/pending).
+     - sign-off drc check with the extra and density rules on the GDS of
+       r09 (signoff/cwmb_drc.toml)
+   * - C6
+     - The Liberty models give the MAC ports' slack up to 14 ps off the
+       block's sign-off timing, most likely because clk_mac runs about
+       640 um from its pin to its first tree buffer, a load that the model
+       can only lump into the pin.
+     - minor
+     - None in the views. The PHY ports agree within 5 ps. The MAC row
+       stays open, and the comparison holds the MAC ports to 15 ps.
+     - make compare-views, r08
