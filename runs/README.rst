@@ -30,15 +30,23 @@ decided something is listed after the table.
    r06   fd5306b  ECO,        +0.98 / +0.98   +1.802    0.00      +0.029    as r05      0      67,416 cells without
                   sign-off                                                                     fill
    r07   122482b  sign-off    +0.98 / +0.98   +1.802    0.00      +0.029    as r05      0      as r06; SIGNOFF PASS
+   r08   916b47e  sign-off    +1.02 / +1.02   +1.678    0.00      +0.098    238 tracks  0      55,476 synthesized, 67,376
+                                                                                               placed; record failed
+   r09   789aec6  sign-off,   +1.02 / +1.02   +1.678    0.00      +0.098    as r08      0      as r08; SIGNOFF PASS
+                  release
    ====  =======  ==========  ==============  ========  ========  ========  ==========  =====  ==========================
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 83a7c62, its last change, made after the
-four-state reset simulation found mac_out_tlast unknown. No sign-off result
-since calls for an RTL change. On the frozen netlist, 53% utilization gives
-a die of 2777.28 um by 1852.20 um, 5,144,078 um2 (runs r03, r05 and r06).
+The RTL was frozen at commit 83a7c62, made after the four-state reset
+simulation found mac_out_tlast unknown. It changed once since, at commit
+acd859f, for a failing case: a table write followed at once by a grant naming
+the same profile lost its last word while the loader kept the MAP SRAM busy
+(test=tables fails before the change and passes after it). On the netlist of
+83a7c62, 53% utilization gave a die of 2777.28 um by 1852.20 um, 5,144,078
+um2 (runs r03, r05 and r06). That outline is kept fixed since, so the later
+netlist only moves the utilization (55.1% placed in r08).
 
 Records
 -------
@@ -53,8 +61,14 @@ Records
 - ``r06_eco_signoff.rst``: the ECO stage and the second sign-off run.
 - ``r07_final_signoff.rst``: the whole sign-off run on the frozen design,
   SIGNOFF PASS.
+- ``r08_release_candidate.rst``: the first release candidate, with the
+  hold margin, the table-write fix and the views; record and the scan check
+  failed.
+- ``r09_release.rst``: the release candidate that signs off release 1.0,
+  with the kit's extra DRC rules, the density rules and the release run.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option, not
-by hand. It holds the main figures of the r06 build (commit fd5306b,
-recorded from the checks design, bench, size, placement, timing, power, ir
-and routing), and the command's record check holds later runs to them.
+by hand. It holds the main figures of the r08 build (commit 916b47e,
+recorded from the checks bench, size, placement, routing, power, slack, sdc,
+constrained and exceptions), and the command's record check holds later runs
+to them.
