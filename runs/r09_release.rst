@@ -65,6 +65,52 @@ written; its result is added below when it ends.
 Release run
 -----------
 
-``signoff run signoff/cwmb.toml --release`` runs on the same build with
-its own output folder. It had not ended when this record was first written;
-its verdict is added below when it ends.
+``signoff run signoff/cwmb.toml --release`` ran on the same build with its
+own output folder, in 31 minutes. Its verdict and every line that is not a
+PASS are below; notes repeated by several checks are given once.
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   faults       no [[fault]] is listed for this run
+   SIGNOFF PASS cwmb: 31 passed; not applicable: frozen, levels, faults
+
+   note: latches that are listed: 1
+   note: compared only with test_scan_en = 0
+   note: outputs not compared: test_scan_out[0] ... and 3 more
+   note: crossings inside RM_IHPSG13_2P_512x32_c2_bm_bist, which takes
+         unrelated clocks, are not seen
+   note: mode shift only shifts scan chains, and was not searched
+   note: an input that the SDC times against a clock is taken as
+         synchronous unless a [[crossing]] names it
+   note: listed with a reason, and not verified: other/rst_mac_n,
+         other/test_trst_n
+   note: structure only: Gray coding, pulse widths and the data's
+         stability are left to the bench
+   note: IHP_rcx_patterns.rules is nominal only: max and min RC are its
+         capacitance times 1.12 and 0.88
+   note: timed by set_max_delay alone, with no port budget: rst_core_n,
+         rst_mac_n, test_trst_n
+   note: control: set aside by rule, without proof, and redrawn: 105. Each
+         changes only a RAM's idle pins, unused reads or order of words, or
+         scan mode
+   note: activity comes from a run without cell delays, so glitch power is
+         left out
+   note: activity is counted from 339500 to 340500 ns of the run's 498819
+   note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
+   note: nets with a non-default rule were held to the LEF's spacing, not
+         to that rule's
+   note: static, with ideal supplies: VDD at the 5 points of power.sources;
+         VSS at the 5 points of power.sources
+   note: not a full proof: 86 of 35195 compare points rest on 20000 random
+         cycles (u_cell_path.u_bit_loader.item_cells_q[2] ... and 83 more)
+   note: black boxes, not checked inside: the kit's four SRAM macros
+   note: the kit's extra rules were not run: this is a release of over
+         10,000 cells
+   note: density was not checked
+
+The release run leaves out the kit's extra rules and the density rules for a
+block of this size, so they ran apart, as given above. The own checks were
+not repeated for the release run; they passed on the same build in the
+``make signoff`` of this record.

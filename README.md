@@ -20,10 +20,14 @@ GDS, so it is not drawn here.*
 
 ## Release
 
-Release 1.0 is being signed off on commit 789aec6 (run r09). Its whole
-sign-off run passed; the release run and the run of the kit's extra DRC and
-density rules on its GDS are recorded in [runs/r09_release.rst](runs/r09_release.rst)
-once they end.
+**Release 1.0** is commit 789aec6, signed off by run r09: a whole `make
+signoff` on a clean checkout of that commit (`SIGNOFF PASS cwmb: 31 passed`,
+every own check passed) and `signoff run signoff/cwmb.toml --release` on the
+same build (`SIGNOFF PASS cwmb: 31 passed`; frozen, levels and faults not
+applicable). Later commits change documents and records only; changes to the
+design go in as ECOs or new releases. The run of the kit's extra DRC and
+density rules on the release GDS is recorded in
+[runs/r09_release.rst](runs/r09_release.rst).
 
 ## Status
 
