@@ -52,6 +52,19 @@ could not be read here, so the block's own rules stand in for them
 Not run: power and drop in scan shift, a glitch-aware power figure, and the
 chip-level flat timing that the hold margin is kept for.
 
+Known weaknesses, not failing any check: the requirements' 60% derating of
+the DC limits is taken as given, although Black's equation with a current
+exponent of 2 and an activation energy of 0.7 to 0.9 eV would ask for 43 to
+50% to go from 105 C and 11 years to 125 C and 15 years (the kit's own
+parameters were not read); under MBIST one Metal1 pin stub reads 128% of its
+share at 1.25 times the MBIST window (MBIST lasts 45 us, so the lifetime
+figure is the functional one); about a tenth of the grid's via connections
+get an even share of their array's current, so their EM figures are
+approximate; the table port starts a read answer without its own ready,
+which the table-write fix makes unreachable; and the testbench's PHY model
+waits a fixed time for the first strobe, too short for a long backlog of
+table writes, which no committed case has.
+
 The table gives each target of the specification against the measured result,
 with the run that measured it. The runs are recorded in [runs/](runs/README.rst).
 
