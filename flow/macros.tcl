@@ -84,8 +84,13 @@ place_sram RM_IHPSG13_1P_256x32* g_map\[3\].u_sram $map_east $map_lower MX
 set fb_east [expr {$core_width - $fb_width}]
 set fb_west [expr {$fb_east - $fb_column - $fb_width}]
 set pair_height [expr {2 * $fb_height + $fb_channel}]
+
+# The SRAMs draw NWell and Metal2 up to their edges, so the pairs may not abut: 2 um covers the 1.8 um PWell width
+# between NWells of different nets (NW.b1)
+set pair_gap    2.0
+set pair_pitch  [expr {$pair_height + $pair_gap}]
 foreach bank {0 1 2 3} column [list $fb_west $fb_west $fb_east $fb_east] row {1 0 1 0} {
-  set base [expr {$row * $pair_height}]
+  set base [expr {$row * $pair_pitch}]
   place_sram RM_IHPSG13_1P_512x64* "g_fb\[$bank\].u_sram" $column $base MX
   place_sram RM_IHPSG13_1P_512x64* "g_fb\[[expr {4 + $bank}]\].u_sram" $column [expr {$base + $fb_height + $fb_channel}] R0
 }
@@ -94,11 +99,11 @@ foreach bank {0 1 2 3} column [list $fb_west $fb_west $fb_east $fb_east] row {1 
 cut_rows -halo_width_x 0 -halo_width_y 0
 
 # Channel mouths and the bus gap between the FB columns
-set fb_top [expr {2 * $pair_height}]
+set fb_top [expr {$pair_pitch + $pair_height}]
 keep_open [expr {$fb_west + $fb_width}] 0.0 $fb_east $fb_top
 foreach row {0 1} {
-  set channel_bottom [expr {$row * $pair_height + $fb_height + $pin_halo}]
-  set channel_top    [expr {$row * $pair_height + $fb_height + $fb_channel - $pin_halo}]
+  set channel_bottom [expr {$row * $pair_pitch + $fb_height + $pin_halo}]
+  set channel_top    [expr {$row * $pair_pitch + $fb_height + $fb_channel - $pin_halo}]
   keep_open $fb_west $channel_bottom [expr {$fb_west + $mouth}] $channel_top
 }
 keep_open [expr {$map_west + $map_width}] $map_lower $map_east $core_height
