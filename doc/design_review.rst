@@ -295,7 +295,16 @@ build.
        taken by cells, and is left to the chip's own fill (listed in
        signoff/pending).
      - sign-off drc check with the extra and density rules on the GDS of
-       r09 (signoff/cwmb_drc.toml)
+       r09 (signoff/cwmb_drc.toml): only AFil.g left, open
+   * - C7
+     - The stacked FB pairs abutted at y = 482.68 um, and both SRAMs draw
+       Metal2 and NWell up to that edge: the deck's raw output held 2,581
+       M2.b and 516 NW.b1 markers there, which sign-off does not count
+       inside the kit's macros. Release 1.0 carries them.
+     - serious
+     - The floorplan keeps 2 um between the pairs (commit 4b149ed).
+     - the raw deck output of the extra and density run, r09; the fixed
+       layout's sign-off is the next run
    * - C6
      - The Liberty models give the MAC ports' slack up to 14 ps off the
        block's sign-off timing, most likely because clk_mac runs about

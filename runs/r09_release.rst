@@ -57,10 +57,40 @@ drop at the peak, 55,476 synthesized and 67,376 placed cells.
 Extra DRC rules and density
 ---------------------------
 
-The kit's extra rules and density rules run on this GDS with
-signoff/cwmb_drc.toml (cwmb.toml with both decks switched on), in an output
-folder of their own. That run had not ended when this record was first
-written; its result is added below when it ends.
+The kit's extra rules and its density rules ran once on this GDS with
+``signoff run signoff/cwmb_drc.toml --only drc -j 4`` in an output folder of
+its own (cwmb.toml with both decks switched on), in 78 minutes:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 4 items passed, 4687 s
+         pass deck: ran 862 KLayout rules, density
+         fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density
+              [%]: 35.00.' at (1388.64, 926.10) in cwmb [open: ...]
+   SIGNOFF PARTIAL cwmb_drc (not signed off): 0 passed; open: drc
+
+Only the global Activ density is left, 33.33% against 35%, 85,748 um2 short
+over the whole block. Every row holds cells, the filler cells already carry
+the kit's dummy Activ, and Activ fill may not lie over a cell, so it stays
+open in signoff/pending for the chip's own fill.
+
+Development runs of the same check on the layout of commit cd4ef50 found
+the causes that the fill in the GDS merge now removes. Without fill, every
+metal missed its global density and 84 windows of 800 um were under 25% (92
+markers, Metal2 at 5% in the south-west window). A first fill cleared those
+but put 221 pairs of tiles closer than the filler space (M2Fil.b to
+M5Fil.b); tiles that come closer than the space to another tile are now
+dropped. The global densities went from 27.1, 16.8, 19.7, 19.4, 15.7, 21.5
+and 9.8% to 46.6, 39.0, 39.8, 47.0, 53.6, 51.6 and 47.8% on Metal1 to
+TopMetal2. LVS on a filled GDS of that layout passed 13 of 13 (the fill is
+floating metal), as it does in this run.
+
+The deck's raw output on this GDS also holds 2,581 M2.b and 516 NW.b1
+markers that sign-off does not count, because they lie inside the kit's
+SRAMs. They run along y = 482.68 um, where the stacked FB pairs abut
+(g_fb[5] on g_fb[0], g_fb[7] on g_fb[2]) and both macros draw Metal2 and
+NWell up to that edge. Release 1.0 carries them. Commit 4b149ed keeps 2 um
+between the pairs; its sign-off is the next run.
 
 Release run
 -----------

@@ -25,9 +25,11 @@ signoff` on a clean checkout of that commit (`SIGNOFF PASS cwmb: 31 passed`,
 every own check passed) and `signoff run signoff/cwmb.toml --release` on the
 same build (`SIGNOFF PASS cwmb: 31 passed`; frozen, levels and faults not
 applicable). Later commits change documents and records only; changes to the
-design go in as ECOs or new releases. The run of the kit's extra DRC and
-density rules on the release GDS is recorded in
-[runs/r09_release.rst](runs/r09_release.rst).
+design go in as ECOs or new releases. The kit's extra DRC and density rules
+on the release GDS left the global Activ density open, and their raw output
+showed Metal2 and NWell spacing markers where two pairs of FB SRAMs abut
+([runs/r09_release.rst](runs/r09_release.rst)). Commit 4b149ed keeps 2 um
+between the pairs, for the next release; it is not yet signed off.
 
 ## Status
 
@@ -90,7 +92,7 @@ with the run that measured it. The runs are recorded in [runs/](runs/README.rst)
 | Equivalence to synthesis | proved | 6 of 6, scan held off | r09 | met |
 | Netlist against RTL | proved | 7 of 7; 86 of 35,195 points rest on 20,000 random cycles: sums of several words (pilot-symbol population counts, 8-column cell sums of loader, interleaver and framer) that synthesis rebuilds as one adder tree, which the proof cannot match; the project's own equivalence check proves the placed netlist equal to the RTL | r09 | met, not a full proof |
 | DRC (main deck), LVS | no marker, clean | pass, pass | r09 | met |
-| DRC, extra rules and density | no marker | run on the GDS of r09; see [runs/r09_release.rst](runs/r09_release.rst) | r09 | running |
+| DRC, extra rules and density | no marker | global Activ density 33.33% against 35% (chip fill); every other rule clean as counted; 2,581 M2.b and 516 NW.b1 inside the abutting FB SRAMs, not counted by sign-off | r09 | open: Activ listed; abutment fixed after release 1.0, not yet signed off |
 | Static IR drop | <= 24 mV at 1.25 x peak | 7.77 mV VDD, 8.11 mV VSS (6.22 and 6.49 mV at peak) | r08 | met |
 | Current density | <= 60% of DC limit at 1.25 x peak | worst 91.0% of that share on a Metal1 cell supply pin (54.6% of the limit); grid 68.7% (Metal1 rail), taps and via arrays far below ([doc/power.rst](doc/power.rst)) | r08 | met |
 | Peak power | measured | 79.7 mW in the peak window | r08 | measured |
