@@ -302,9 +302,10 @@ build.
        M2.b and 516 NW.b1 markers there, which sign-off does not count
        inside the kit's macros. Release 1.0 carries them.
      - serious
-     - The floorplan keeps 2 um between the pairs (commit 4b149ed).
-     - the raw deck output of the extra and density run, r09; the fixed
-       layout's sign-off is the next run
+     - The floorplan keeps 2 um between the pairs (commit 4b149ed). That
+       clears M2.b but not NW.b1 (1,032 markers in r10), so the gap must
+       grow; open.
+     - the raw deck output of r09 and r10 (open)
    * - C6
      - The Liberty models give the MAC ports' slack up to 14 ps off the
        block's sign-off timing, most likely because clk_mac runs about

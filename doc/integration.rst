@@ -190,17 +190,17 @@ with the centre of each pin.
    =====  =================  =======  =====  =================  =======
    Order  Pin                y (um)   Order  Pin                y (um)
    =====  =================  =======  =====  =================  =======
-   1      phy_cell_data[15]  1069.32  12     phy_cell_data[4]   1023.12
-   2      phy_cell_data[14]  1065.12  13     phy_cell_data[3]   1018.92
-   3      phy_cell_data[13]  1060.92  14     phy_cell_data[2]   1014.72
-   4      phy_cell_data[12]  1056.72  15     phy_cell_data[1]   1010.52
-   5      phy_cell_data[11]  1052.52  16     phy_cell_data[0]   1006.32
-   6      phy_cell_data[10]  1048.32  17     phy_cell_valid     1002.12
-   7      phy_cell_data[9]   1044.12  18     phy_cell_ready     997.92
-   8      phy_cell_data[8]   1039.92  19     phy_sym_strobe     993.72
-   9      phy_cell_data[7]   1035.72  20     clk_core           989.52
-   10     phy_cell_data[6]   1031.52  21     rst_core_n         985.32
-   11     phy_cell_data[5]   1027.32
+   1      phy_cell_data[15]  1071.42  12     phy_cell_data[4]   1025.22
+   2      phy_cell_data[14]  1067.22  13     phy_cell_data[3]   1021.02
+   3      phy_cell_data[13]  1063.02  14     phy_cell_data[2]   1016.82
+   4      phy_cell_data[12]  1058.82  15     phy_cell_data[1]   1012.62
+   5      phy_cell_data[11]  1054.62  16     phy_cell_data[0]   1008.42
+   6      phy_cell_data[10]  1050.42  17     phy_cell_valid     1004.22
+   7      phy_cell_data[9]   1046.22  18     phy_cell_ready     1000.02
+   8      phy_cell_data[8]   1042.02  19     phy_sym_strobe     995.82
+   9      phy_cell_data[7]   1037.82  20     clk_core           991.62
+   10     phy_cell_data[6]   1033.62  21     rst_core_n         987.42
+   11     phy_cell_data[5]   1029.42
    =====  =================  =======  =====  =================  =======
 
 7 Supply

@@ -34,6 +34,8 @@ decided something is listed after the table.
                                                                                                placed; record failed
    r09   789aec6  sign-off,   +1.02 / +1.02   +1.678    0.00      +0.098    as r08      0      as r08; SIGNOFF PASS
                   release
+   r10   b477152  sign-off    +0.94 / +0.94   --        0.00      +0.095    --          0      SIGNOFF PASS; own EM and
+                                                                                               views checks failed
    ====  =======  ==========  ==============  ========  ========  ========  ==========  =====  ==========================
 
 RTL freeze
@@ -66,6 +68,8 @@ Records
   failed.
 - ``r09_release.rst``: the release candidate that signs off release 1.0,
   with the kit's extra DRC rules, the density rules and the release run.
+- ``r10_fb_gap.rst``: the sign-off run with 2 um between the FB pairs;
+  SIGNOFF PASS, but the EM check and the views check failed.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option, not
 by hand. It holds the main figures of the r08 build (commit 916b47e,

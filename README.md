@@ -28,8 +28,14 @@ applicable). Later commits change documents and records only; changes to the
 design go in as ECOs or new releases. The kit's extra DRC and density rules
 on the release GDS left the global Activ density open, and their raw output
 showed Metal2 and NWell spacing markers where two pairs of FB SRAMs abut
-([runs/r09_release.rst](runs/r09_release.rst)). Commit 4b149ed keeps 2 um
-between the pairs, for the next release; it is not yet signed off.
+([runs/r09_release.rst](runs/r09_release.rst)). After the release, commit
+4b149ed keeps 2 um between the pairs, which clears the Metal2 markers but not
+the NWell ones, and the ECO stage repairs slew and capacitance with 20% in
+hand. Their sign-off run r10 (commit b477152) ended in SIGNOFF PASS, but
+the EM own check found a Metal1 cell pin at 104.4% of its share and the
+views check found the integration notes' pin table 2.1 um off (now
+corrected), so the current commit is **not signed off**; release 1.0 is
+([runs/r10_fb_gap.rst](runs/r10_fb_gap.rst)).
 
 ## Status
 
@@ -46,7 +52,9 @@ the cell count, 73% over the requirements' estimate of 32,000 (below the
 that break the band rule of the integration notes; the Liberty models'
 port timing, which differs from the block's by up to 16.3 ps on the MAC
 ports and is pessimistic by up to 52 ps on two hold checks; and the global
-Activ density, which only the chip's own fill can raise. The DOCSIS 3.1
+Activ density, which only the chip's own fill can raise; and, on the
+current commit after the release, the EM hot spot and the NWell spacing
+between the FB pairs of run r10. The DOCSIS 3.1
 Physical Layer Specification's pilot patterns and exclusion-band rules
 could not be read here, so the block's own rules stand in for them
 (specification, section 2.3).
