@@ -545,13 +545,12 @@ The north row is 685 + 703 + (2 x 417 + 40) = 2,262 um of macros against
 below and one upright above a pin channel of about 100 um that both share,
 with halos of at most 10 um on the pin side. A pair is 2 x 191.3 + 100 =
 483 um tall, and two pairs stack to 967 um with 2 um between them, since the
-kit's SRAMs draw NWell and Metal2 up to their edges and abutting pairs would
-break the NWell spacing (NW.b1) and Metal2 spacing between them. Two columns
-with an 80 um
-gap for the west pairs' buses are 2 x 784.5 + 80 = 1,649 um wide. The channel
-holds both SRAMs' capture, write and collar registers, their hold buffers and
-the frame select, so that four 16-bit buses leave the FB block instead of
-eight 64-bit ones. Between the MAP block (about 300 um tall) and the FB block
+kit's SRAMs draw NWell and Metal2 up to their edges. The gap clears the Metal2
+spacing between the pairs, but not yet the NWell spacing (NW.b1), which
+needs a wider gap. Two columns with an 80 um gap for the west pairs' buses
+are 2 x 784.5 + 80 = 1,649 um wide. The channel holds both SRAMs' capture,
+write and collar registers, their hold buffers and the frame select, so that
+four 16-bit buses leave the FB block instead of eight 64-bit ones. Between the MAP block (about 300 um tall) and the FB block
 about 400 um remain on the east side for the interleaver and the output stage.
 
 Macros are flush with the core's edges, channels are at least 40 um wide,

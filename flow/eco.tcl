@@ -71,8 +71,9 @@ foreach net [$block getNets] {
   }
 }
 
-# Slew and capacitance with a fifth of each limit in hand (a flop's 300 fF load read 13% higher at sign-off once), setup to 1.0 ns, then hold with 100 ps at every corner, both
-# margins derived in the specification's section on timing. The routed parasitics can show a few long nets slower than
+# Slew and capacitance with a fifth of each limit in hand, since a flop's 300 fF load once read 13% higher at sign-off
+# than on these parasitics. Setup to 1.0 ns, then hold with 100 ps at every corner, both margins derived in the
+# specification's section on timing. The routed parasitics can show a few long nets slower than
 # the routing stage saw them (0.2 ns of setup left on the dispatcher's paths to the MAP inputs once). Left to itself, the
 # hold repair also pads ends that already meet the margin (about 600 buffers for 43 ends under it); ECO_HOLD_OPTIONS,
 # set in the tool's make include, keeps it to those.

@@ -85,8 +85,8 @@ set fb_east [expr {$core_width - $fb_width}]
 set fb_west [expr {$fb_east - $fb_column - $fb_width}]
 set pair_height [expr {2 * $fb_height + $fb_channel}]
 
-# The SRAMs draw NWell and Metal2 up to their edges, so the pairs may not abut: 2 um covers the 1.8 um PWell width
-# between NWells of different nets (NW.b1)
+# The SRAMs draw NWell and Metal2 up to their edges, so the pairs may not abut. 2 um clears the Metal2 spacing (M2.b)
+# but not yet the NWell spacing (NW.b1, 1,032 markers in run r10), so the gap is still too small
 set pair_gap    2.0
 set pair_pitch  [expr {$pair_height + $pair_gap}]
 foreach bank {0 1 2 3} column [list $fb_west $fb_west $fb_east $fb_east] row {1 0 1 0} {
