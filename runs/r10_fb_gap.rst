@@ -27,7 +27,7 @@ extraction. With 20% in hand, the rebuilt layout passed electrical (28 of
 Result
 ------
 
-The sign-off command passed every check on this commit, but two own checks
+The sign-off command passed every check on this commit, but three own checks
 failed, so this commit is not signed off and release 1.0 (r09) stays the
 signed-off state.
 
@@ -40,6 +40,10 @@ signed-off state.
            (1510.43, 1761.9, 1510.62, 1760.98)
    FAIL: east edge position 1: LEF has phy_cell_data[15] at y 1071.42,
          document has phy_cell_data[15] at y 1069.32 (and 20 more)
+   FAIL: slow hold at mac_out_tdata[*]: 23 of 32 ports beyond +20.0 or
+         -60.0 ps, +20.5 ps at mac_out_tdata[26]
+   FAIL: slow hold at mac_out_tlast: ... +20.2 ps at mac_out_tlast
+   FAIL: slow hold at mac_out_tvalid: ... +20.1 ps at mac_out_tvalid
 
 The EM check failed on one Metal1 pin stub of a cell in the north, at
 x = 1510 um, whose neighbour carried the worst item of r08 and r09 (91.0% of
@@ -52,6 +56,13 @@ The east-edge pins moved 2.1 um north with the FB gap, and the integration
 notes' pin table still held r09's centres. The table now holds the new
 centres, and flow/check_views.py passes on this run's LEF with it; the whole
 target was not run again.
+
+The Liberty models of this layout read up to 20.5 ps more hold slack at the
+MAC outputs than the block has at the slow corner, just over the 20 ps that
+compare-views allows there (16.3 ps in r08 and r09).
+
+The layout of this run is drawn in doc/images/cwmb_routed_r10.png
+(``make images-final`` on the same build).
 
 The deck's raw output no longer holds the M2.b markers at the FB pairs, but
 it holds 1,032 NW.b1 markers where r09 had 516, so 2 um is not enough

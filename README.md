@@ -32,7 +32,8 @@ showed Metal2 and NWell spacing markers where two pairs of FB SRAMs abut
 4b149ed keeps 2 um between the pairs, which clears the Metal2 markers but not
 the NWell ones, and the ECO stage repairs slew and capacitance with 20% in
 hand. Their sign-off run r10 (commit b477152) ended in SIGNOFF PASS, but
-the EM own check found a Metal1 cell pin at 104.4% of its share and the
+the EM own check found a Metal1 cell pin at 104.4% of its share, the
+Liberty comparison found the MAC outputs' hold 20.5 ps optimistic, and the
 views check found the integration notes' pin table 2.1 um off (now
 corrected), so the current commit is **not signed off**; release 1.0 is
 ([runs/r10_fb_gap.rst](runs/r10_fb_gap.rst)).
@@ -76,40 +77,44 @@ waits a fixed time for the first strobe, too short for a long backlog of
 table writes, which no committed case has.
 
 The table gives each target of the specification against the measured result,
-with the run that measured it. The runs are recorded in [runs/](runs/README.rst).
+with the run and commit that measured it. The rows marked after the release
+are of the current commit's layout (run r10), which is not signed off. The runs are recorded in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, sustained run | >= 1380 Mb/s | 1380.1 Mb/s | r09 | met |
-| Strobe to first cell | <= 8 cycles | 5 cycles on every symbol | r09 | met |
-| Idle cycles inside a symbol | none for frames under the band rule | none at the rule's limits; 100 in one symbol beyond it (test=band) | r09 | met under the rule, open beyond it |
-| Bench, gate-level runs | all pass | 12 of 12, on the RTL, the synthesized and the final netlist | r09 | met |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 | r09 | met |
-| Coverage | 90% lines and branches | 98.6% lines, 98.7% branches | r09 | met |
-| Size | about 32,000 cells (ceiling 64,000) | 55,476 synthesized | r09 | over the estimate, listed |
-| Outline | 2777.28 x 1852.20 um (locked goal) | 2777.28 x 1852.20 um, 55.1% placed | r09 | met |
-| Setup, func and mbist | >= +0.9 ns, slow corner, OCV | +1.017 ns (shift +1.678 ns) | r09 | met |
-| Hold, every mode | >= +0.05 ns at the fast corner | +0.098 ns (typical +0.159, slow +0.262) | r09 | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | no violation | r09 | met |
-| Clock insertion | <= 3.0 ns | 1.96 ns (clk_core, slow, own check) | r09 | met |
-| Clock skew, SRAM pins included | <= 0.6 ns | 0.35 ns (clk_core, slow, own check) | r09 | met |
-| Clock skew at the ports | <= 0.5 ns | 0.091 ns (clk_core, slow) | r09 | met |
-| Clock trunks at twice minimum width | every net above the leaves | every net (own check) | r09 | met |
-| Scan chains | 8, within 10% of the mean | 8 of 1,308 or 1,309 flops, shift simulation passes | r09 | met |
-| Clock-domain crossings | listed schemes | 9 of 9 | r09 | met |
-| Equivalence to synthesis | proved | 6 of 6, scan held off | r09 | met |
-| Netlist against RTL | proved | 7 of 7; 86 of 35,195 points rest on 20,000 random cycles: sums of several words (pilot-symbol population counts, 8-column cell sums of loader, interleaver and framer) that synthesis rebuilds as one adder tree, which the proof cannot match; the project's own equivalence check proves the placed netlist equal to the RTL | r09 | met, not a full proof |
-| DRC (main deck), LVS | no marker, clean | pass, pass | r09 | met |
-| DRC, extra rules and density | no marker | global Activ density 33.33% against 35% (chip fill); every other rule clean as counted; 2,581 M2.b and 516 NW.b1 inside the abutting FB SRAMs, not counted by sign-off | r09 | open: Activ listed; abutment fixed after release 1.0, not yet signed off |
-| Static IR drop | <= 24 mV at 1.25 x peak | 7.77 mV VDD, 8.11 mV VSS (6.22 and 6.49 mV at peak) | r08 | met |
-| Current density | <= 60% of DC limit at 1.25 x peak | worst 91.0% of that share on a Metal1 cell supply pin (54.6% of the limit); grid 68.7% (Metal1 rail), taps and via arrays far below ([doc/power.rst](doc/power.rst)) | r08 | met |
-| Peak power | measured | 79.7 mW in the peak window | r08 | measured |
-| MBIST power and drop (informational) | drop <= 24 mV | 141.5 mW; 14.8 mV VDD and 15.1 mV VSS at 1.25 x its window | r08 | met |
-| Liberty models against sign-off | within a few ps | PHY data, valid, strobe within 3.7 ps; MAC up to 16.3 ps, two hold checks 40 and 52 ps pessimistic | r08 | open, listed |
-| Committed LEF and Liberty | equal to the rebuilt ones | 4 of 4 | r09 | met |
-| MBIST on the final netlist | passes | status 0x00002 | r09 | met |
-| Four-state reset | no control output unknown | 13 of 13 known | r09 | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks | r09 | met |
+| Throughput, sustained run | >= 1380 Mb/s | 1380.1 Mb/s | r09, 789aec6 | met |
+| Strobe to first cell | <= 8 cycles | 5 cycles on every symbol | r09, 789aec6 | met |
+| Idle cycles inside a symbol | none for frames under the band rule | none at the rule's limits; 100 in one symbol beyond it (test=band) | r09, 789aec6 | met under the rule, open beyond it |
+| Bench, gate-level runs | all pass | 12 of 12, on the RTL, the synthesized and the final netlist | r09, 789aec6 | met |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 | r09, 789aec6 | met |
+| Coverage | 90% lines and branches | 98.6% lines, 98.7% branches | r09, 789aec6 | met |
+| Size | about 32,000 cells (ceiling 64,000) | 55,476 synthesized | r09, 789aec6 | over the estimate, listed |
+| Outline | 2777.28 x 1852.20 um (locked goal) | 2777.28 x 1852.20 um, 55.1% placed | r09, 789aec6 | met |
+| Setup, func and mbist | >= +0.9 ns, slow corner, OCV | +1.017 ns (shift +1.678 ns) | r09, 789aec6 | met |
+| Hold, every mode | >= +0.05 ns at the fast corner | +0.098 ns (typical +0.159, slow +0.262) | r09, 789aec6 | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | no violation | r09, 789aec6 | met |
+| Clock insertion | <= 3.0 ns | 1.96 ns (clk_core, slow, own check) | r09, 789aec6 | met |
+| Clock skew, SRAM pins included | <= 0.6 ns | 0.35 ns (clk_core, slow, own check) | r09, 789aec6 | met |
+| Clock skew at the ports | <= 0.5 ns | 0.091 ns (clk_core, slow) | r09, 789aec6 | met |
+| Clock trunks at twice minimum width | every net above the leaves | every net (own check) | r09, 789aec6 | met |
+| Scan chains | 8, within 10% of the mean | 8 of 1,308 or 1,309 flops, shift simulation passes | r09, 789aec6 | met |
+| Clock-domain crossings | listed schemes | 9 of 9 | r09, 789aec6 | met |
+| Equivalence to synthesis | proved | 6 of 6, scan held off | r09, 789aec6 | met |
+| Netlist against RTL | proved | 7 of 7; 86 of 35,195 points rest on 20,000 random cycles: sums of several words (pilot-symbol population counts, 8-column cell sums of loader, interleaver and framer) that synthesis rebuilds as one adder tree, which the proof cannot match; the project's own equivalence check proves the placed netlist equal to the RTL | r09, 789aec6 | met, not a full proof |
+| DRC (main deck), LVS | no marker, clean | pass, pass | r09, 789aec6 | met |
+| DRC, extra rules and density | no marker | global Activ density 33.33% against 35% (chip fill); every other rule clean as counted; 2,581 M2.b and 516 NW.b1 inside the abutting FB SRAMs, not counted by sign-off | r09, 789aec6 | open, listed |
+| FB pairs, raw deck, after the release | no marker | 2 um gap: M2.b cleared, 1,032 NW.b1 | r10, b477152 | open, listed |
+| Current density, after the release | <= 60% of DC limit at 1.25 x peak | 104.4% of that share on a Metal1 cell pin | r10, b477152 | open, listed |
+| Liberty models, after the release | within a few ps | MAC outputs' hold up to 20.5 ps optimistic | r10, b477152 | open, listed |
+| Static IR drop | <= 24 mV at 1.25 x peak | 7.77 mV VDD, 8.11 mV VSS (6.22 and 6.49 mV at peak) | r08, 916b47e | met |
+| Current density | <= 60% of DC limit at 1.25 x peak | worst 91.0% of that share on a Metal1 cell supply pin (54.6% of the limit); grid 68.7% (Metal1 rail), taps and via arrays far below ([doc/power.rst](doc/power.rst)) | r08, 916b47e | met |
+| Peak power | measured | 79.7 mW in the peak window | r08, 916b47e | measured |
+| MBIST power and drop (informational) | drop <= 24 mV | 141.5 mW; 14.8 mV VDD and 15.1 mV VSS at 1.25 x its window | r08, 916b47e | met |
+| Liberty models against sign-off | within a few ps | PHY data, valid, strobe within 3.7 ps; MAC up to 16.3 ps, two hold checks 40 and 52 ps pessimistic | r08, 916b47e | open, listed |
+| Committed LEF and Liberty | equal to the rebuilt ones | 4 of 4 | r09, 789aec6 | met |
+| MBIST on the final netlist | passes | status 0x00002 | r09, 789aec6 | met |
+| Four-state reset | no control output unknown | 13 of 13 known | r09, 789aec6 | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks | r09, 789aec6 | met |
 
 
 ## Documents
@@ -145,6 +150,11 @@ edge.*
 marked on the placed cells (`make images-final`): 238 tracks on 225 edges,
 at the mouths of the channels between the SRAMs, all resolved by detailed
 routing.*
+
+![Routed block of run r10, after the release](doc/images/cwmb_routed_r10.png)
+
+*The routed block of run r10, commit b477152, with 2 um between the FB pairs
+(`make images-final`); not signed off.*
 
 ![Estimated congestion of the placed design, run r03](doc/images/cwmb_congestion_placed.png)
 
