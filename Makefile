@@ -68,8 +68,9 @@ check-sram-inputs: $(SRAM_CHECK_DEF)
 VIEW_SDC_FILES := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode).sdc)
 VIEW_LIB_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
 
-# Constraints that stand alone, and the LEF pins against the integration notes' tables
-check-views: $(VIEW_SDC_FILES) $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v doc/integration.rst
+# Constraints that stand alone, and the LEF pins against the pin table and the integration notes
+check-views: $(VIEW_SDC_FILES) $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v doc/integration.rst \
+             flow/pin_table.tsv
 	$(PYTHON) flow/check_views.py --sdc $(VIEW_SDC_FILES) --lef $(VIEWS_DIR)/$(DESIGN_NAME).lef \
 	  --netlist $(VIEWS_DIR)/$(DESIGN_NAME).v --doc doc/integration.rst
 

@@ -177,31 +177,87 @@ that breaks the rule still sends every cell of a symbol in order, with at most
 opens a symbol can then also delay the symbol's first cell past the fixed
 strobe latency when the strobes come back to back.
 
-6 East-edge pin order
-=====================
+6 Pin positions
+===============
 
-The PHY pins sit on the east edge just north of the frame buffer block, on
-Metal3 at a pitch of 4.2 um. Each pin is 1.0 um long and 0.4 um wide and ends
-at x = 2777.28 um. The following table gives their order from north to south
-with the centre of each pin.
+Every signal pin is a single rectangle on the block's edge, placed from the
+pin table of release 1.0, and release 1.1 keeps each pin's layer, size and
+centre unchanged. The PHY pins sit on the east edge on Metal3 at a pitch of
+4.2 um, each 1.0 um long and 0.4 um wide, ending at x = 2777.28 um. The
+following table gives their order from north to south with the centre of each
+pin.
 
 .. table:: East-edge pins, north to south
 
    =====  =================  =======  =====  =================  =======
    Order  Pin                y (um)   Order  Pin                y (um)
    =====  =================  =======  =====  =================  =======
-   1      phy_cell_data[15]  1071.42  12     phy_cell_data[4]   1025.22
-   2      phy_cell_data[14]  1067.22  13     phy_cell_data[3]   1021.02
-   3      phy_cell_data[13]  1063.02  14     phy_cell_data[2]   1016.82
-   4      phy_cell_data[12]  1058.82  15     phy_cell_data[1]   1012.62
-   5      phy_cell_data[11]  1054.62  16     phy_cell_data[0]   1008.42
-   6      phy_cell_data[10]  1050.42  17     phy_cell_valid     1004.22
-   7      phy_cell_data[9]   1046.22  18     phy_cell_ready     1000.02
-   8      phy_cell_data[8]   1042.02  19     phy_sym_strobe     995.82
-   9      phy_cell_data[7]   1037.82  20     clk_core           991.62
-   10     phy_cell_data[6]   1033.62  21     rst_core_n         987.42
-   11     phy_cell_data[5]   1029.42
+   1      phy_cell_data[15]  1069.32  12     phy_cell_data[4]   1023.12
+   2      phy_cell_data[14]  1065.12  13     phy_cell_data[3]   1018.92
+   3      phy_cell_data[13]  1060.92  14     phy_cell_data[2]   1014.72
+   4      phy_cell_data[12]  1056.72  15     phy_cell_data[1]   1010.52
+   5      phy_cell_data[11]  1052.52  16     phy_cell_data[0]   1006.32
+   6      phy_cell_data[10]  1048.32  17     phy_cell_valid     1002.12
+   7      phy_cell_data[9]   1044.12  18     phy_cell_ready     997.92
+   8      phy_cell_data[8]   1039.92  19     phy_sym_strobe     993.72
+   9      phy_cell_data[7]   1035.72  20     clk_core           989.52
+   10     phy_cell_data[6]   1031.52  21     rst_core_n         985.32
+   11     phy_cell_data[5]   1027.32
    =====  =================  =======  =====  =================  =======
+
+The MAC streams, clk_mac and rst_mac_n sit on the west edge on Metal3, each
+0.72 um long and 0.20 um wide, starting at x = 0. The following table gives
+the centre of each from north to south.
+
+.. table:: West-edge pins, north to south
+
+   ==================  ========  ==================  ========  ==================  ========
+   Pin                   y (um)  Pin                   y (um)  Pin                   y (um)
+   ==================  ========  ==================  ========  ==================  ========
+   mac_out_tdata[21]    1589.28  mac_out_tdata[15]    1488.48  mac_out_tdata[17]    1387.68
+   mac_in_tdata[12]     1585.08  mac_in_tdata[3]      1484.28  mac_out_tdata[18]    1383.48
+   mac_in_tdata[13]     1580.88  mac_in_tdata[22]     1480.08  mac_out_tdata[19]    1379.28
+   mac_in_tdata[14]     1576.68  mac_in_tdata[7]      1475.88  mac_out_tdata[1]     1375.08
+   mac_out_tdata[14]    1572.48  mac_in_tdata[1]      1471.68  mac_out_tdata[20]    1370.88
+   mac_in_tdata[4]      1568.28  mac_in_tdata[0]      1467.48  mac_out_tdata[22]    1366.68
+   mac_out_tdata[27]    1564.08  mac_in_tdata[6]      1463.28  mac_out_tdata[23]    1362.48
+   mac_out_tdata[10]    1559.88  mac_in_tdata[5]      1459.08  mac_out_tdata[24]    1358.28
+   mac_out_tdata[2]     1555.68  mac_in_tdata[21]     1454.88  mac_out_tdata[25]    1354.08
+   mac_in_tlast         1551.48  mac_in_tdata[18]     1450.68  mac_out_tdata[26]    1349.88
+   mac_in_tdata[8]      1547.28  mac_in_tdata[20]     1446.48  mac_out_tdata[28]    1345.68
+   mac_out_tdata[5]     1543.08  mac_in_tdata[16]     1442.28  mac_out_tdata[29]    1341.48
+   mac_in_tdata[10]     1538.88  mac_in_tdata[23]     1438.08  mac_out_tdata[30]    1337.28
+   mac_in_tdata[28]     1534.68  mac_in_tdata[17]     1433.88  mac_out_tdata[31]    1333.08
+   mac_in_tdata[30]     1530.48  mac_in_tdata[19]     1429.68  mac_out_tdata[3]     1328.88
+   mac_in_tready        1526.28  mac_in_tdata[24]     1425.48  mac_out_tdata[4]     1324.68
+   mac_in_tdata[11]     1522.08  clk_mac              1421.28  mac_out_tdata[6]     1320.48
+   mac_in_tvalid        1517.88  mac_in_tdata[25]     1417.08  mac_out_tdata[7]     1316.28
+   mac_in_tdata[31]     1513.68  mac_in_tdata[26]     1412.88  mac_out_tdata[8]     1312.08
+   mac_in_tdata[29]     1509.48  mac_in_tdata[27]     1408.68  mac_out_tdata[9]     1307.88
+   mac_out_tdata[11]    1505.28  mac_in_tdata[2]      1404.48  mac_out_tlast        1303.68
+   mac_in_tdata[15]     1501.08  mac_out_tdata[0]     1400.28  mac_out_tready       1299.48
+   mac_out_tdata[13]    1496.88  mac_out_tdata[12]    1396.08  mac_out_tvalid       1295.28
+   mac_in_tdata[9]      1492.68  mac_out_tdata[16]    1391.88  rst_mac_n            1291.08
+   ==================  ========  ==================  ========  ==================  ========
+
+The test ports sit on the south edge on Metal2, each 0.20 um wide and 0.72 um
+long, starting at y = 0. The following table gives the centre of each from
+west to east.
+
+.. table:: South-edge pins, west to east
+
+   ==================  ========  ==================  ========  ==================  ========
+   Pin                   x (um)  Pin                   x (um)  Pin                   x (um)
+   ==================  ========  ==================  ========  ==================  ========
+   test_scan_in[0]        40.80  test_mode             943.68  test_scan_out[4]      978.24
+   test_scan_in[1]        45.12  test_scan_en          948.00  test_scan_out[3]      982.56
+   test_scan_in[2]        49.44  test_tdo              952.32  test_scan_out[1]      986.88
+   test_scan_in[3]        53.76  test_scan_out[6]      956.64  test_scan_out[0]      991.20
+   test_scan_in[4]        58.08  test_scan_out[7]      960.96  test_scan_out[2]      995.52
+   test_scan_in[5]        62.40  test_tms              965.28  test_trst_n           999.84
+   test_scan_in[6]        66.72  test_tdi              969.60  test_tck             1004.16
+   test_scan_in[7]        71.04  test_scan_out[5]      973.92
+   ==================  ========  ==================  ========  ==================  ========
 
 7 Supply
 ========

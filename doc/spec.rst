@@ -561,7 +561,12 @@ master and instance name.
 7.3 Pins
 --------
 
-The pin sides are fixed by interface, as listed below.
+The pin sides are fixed by interface, as listed below. Every signal pin is
+placed from a pin table that holds release 1.0's layer, size and centre for
+each pin, so that macro or grid changes never move a pin under chip
+integration. The table is generated once from release 1.0's LEF abstract, and
+the views check holds every built LEF to it. The integration notes print it
+(section 6).
 
 .. list-table:: Pin sides
    :header-rows: 1

@@ -191,9 +191,63 @@ def read_table(path, caption):
     return rows
 
 
-def check_pins(lef_path, doc_path, netlist_path, top):
+def read_pin_table(path):
+    table = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#") or line.startswith("pin\t"):
+            continue
+        words = line.split("\t")
+        if len(words) != 7:
+            raise CheckError(f"{path}:{number}: expected 7 columns, found {len(words)}")
+        table[words[0]] = (words[1], words[2], *map(float, words[3:]))
+    if not table:
+        raise CheckError(f"{path}: no pins")
+    return table
+
+
+def check_pin_table(pins, table, doc_path):
+    faults = []
+
+    # Every signal pin exactly where the table puts it
+    signals = {name: pin for name, pin in pins.items() if pin["use"] == "SIGNAL"}
+    for name in sorted(set(table) - set(signals)):
+        faults.append(f"pin table lists {name}, which the LEF lacks")
+    for name in sorted(set(signals) - set(table)):
+        faults.append(f"LEF pin {name} is not in the pin table")
+    for name in sorted(set(table) & set(signals)):
+        edge, layer, *box = table[name]
+        shapes = signals[name]["shapes"]
+        if len(shapes) != 1:
+            faults.append(f"{name}: LEF has {len(shapes)} shapes, the table one")
+            continue
+        lef_layer, *lef_box = shapes[0]
+        if lef_layer != layer or any(abs(a - b) > TOLERANCE_UM for a, b in zip(lef_box, box)):
+            faults.append(f"{name}: LEF has {lef_layer} {' '.join(f'{value:.3f}' for value in lef_box)}, "
+                          f"the table {layer} {' '.join(f'{value:.3f}' for value in box)}")
+
+    # The document's west and south tables print the table's centres
+    for caption, edge, axis in (("West-edge pins, north to south", "west", 1),
+                                ("South-edge pins, west to east", "south", 0)):
+        listed = {}
+        for row in read_table(doc_path, caption):
+            for name, centre in zip(row[0::2], row[1::2]):
+                if name:
+                    listed[name] = float(centre)
+        expected = {name: (entry[2 + axis] + entry[4 + axis]) / 2 for name, entry in table.items() if entry[0] == edge}
+        for name in sorted(set(expected) ^ set(listed)):
+            faults.append(f"{doc_path}: '{caption}' and the pin table differ on {name}")
+        for name in sorted(set(expected) & set(listed)):
+            if abs(expected[name] - listed[name]) > TOLERANCE_UM:
+                faults.append(f"{doc_path}: '{caption}' gives {name} at {listed[name]:.2f}, "
+                              f"the pin table {expected[name]:.2f}")
+    return faults
+
+
+def check_pins(lef_path, doc_path, netlist_path, top, table_path):
     faults = []
     width, height, pins = read_lef(lef_path)
+    table = read_pin_table(table_path)
+    faults += check_pin_table(pins, table, doc_path)
 
     # East-edge order, north to south
     east = []
@@ -263,7 +317,7 @@ def check_pins(lef_path, doc_path, netlist_path, top):
             if ports[name] != signals[name]:
                 faults.append(f"{name}: LEF direction {signals[name]}, netlist {ports[name]}")
 
-    summary = (f"{len(pins)} LEF pins, {len(east_lef)} on the east edge, {len(taps_lef)} supply taps on {TAP_LAYER}")
+    summary = (f"{len(pins)} LEF pins, {len(table)} as in the pin table, {len(east_lef)} on the east edge, {len(taps_lef)} supply taps on {TAP_LAYER}")
     return faults, summary
 
 
@@ -273,6 +327,7 @@ def parse_arguments():
     parser.add_argument("--lef", help="LEF abstract")
     parser.add_argument("--doc", default="doc/integration.rst", help="integration notes with the pin and tap tables")
     parser.add_argument("--netlist", help="delivered netlist, whose top ports the LEF must match")
+    parser.add_argument("--pins", default="flow/pin_table.tsv", help="pin table that the layout places pins from")
     parser.add_argument("--top", default="cwmb")
     return parser.parse_args()
 
@@ -293,7 +348,8 @@ def main():
             else:
                 print(f"PASS: {path} stands alone")
         if arguments.lef:
-            faults, summary = check_pins(arguments.lef, arguments.doc, arguments.netlist, arguments.top)
+            faults, summary = check_pins(arguments.lef, arguments.doc, arguments.netlist, arguments.top,
+                                         arguments.pins)
             for fault in faults:
                 print(f"FAIL: {fault}")
             if faults:

@@ -1,56 +1,49 @@
 # ------------------------------------------------------------------
-# pins.tcl  Port placement by interface edge
+# pins.tcl  Port placement from the committed pin table
 # ------------------------------------------------------------------
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set core  [$block getCoreArea]
-set core_width  [expr {double([$core xMax]) / $dbu}]
-set core_height [expr {double([$core yMax]) / $dbu}]
-set pin_pitch 4.2
 
-# Macro edges that bound the pin ranges, found by master
-proc macro_extent {master_pattern} {
-  global block dbu
-  set x0 1e9
-  set y0 1e9
-  set x1 0.0
-  set y1 0.0
-  foreach inst [$block getInsts] {
-    if {[string match $master_pattern [[$inst getMaster] getName]]} {
-      set box [$inst getBBox]
-      set x0 [expr {min($x0, double([$box xMin]) / $dbu)}]
-      set y0 [expr {min($y0, double([$box yMin]) / $dbu)}]
-      set x1 [expr {max($x1, double([$box xMax]) / $dbu)}]
-      set y1 [expr {max($y1, double([$box yMax]) / $dbu)}]
+# Every signal pin keeps the layer, size and centre of release 1.0, which chip integration routes to
+set table [open flow/pin_table.tsv]
+set pins {}
+while {[gets $table line] >= 0} {
+  if {[string match "#*" $line] || [string match "pin\t*" $line]} {
+    continue
+  }
+  lappend pins [split $line "\t"]
+}
+close $table
+
+foreach row $pins {
+  lassign $row name edge layer x0 y0 x1 y1
+  place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+    -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+}
+
+# Each port must have a pin, and each pin must sit exactly as the table gives it
+set placed 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set row [lsearch -exact -inline -index 0 $pins [$bterm getName]]
+  if {$row eq ""} {
+    error "port [$bterm getName] is not in the pin table"
+  }
+  set box [$bterm getBBox]
+  lassign $row name edge layer x0 y0 x1 y1
+  foreach {value expected} [list [$box xMin] $x0 [$box yMin] $y0 [$box xMax] $x1 [$box yMax] $y1] {
+    if {$value != round($expected * $dbu)} {
+      error "pin $name is at [$box xMin] [$box yMin] [$box xMax] [$box yMax], the table gives $x0 $y0 $x1 $y1"
     }
   }
-  return [list $x0 $y0 $x1 $y1]
+  incr placed
 }
-lassign [macro_extent RM_IHPSG13_1P_512x64*] fb_x0 fb_y0 fb_x1 fb_top
-lassign [macro_extent RM_IHPSG13_2P_512x32*] ing_x0 ing_bottom ing_x1 ing_y1
-
-# East: PHY cell interface in a fixed order, north to south, just north of the FB block
-set east_order {}
-for {set bit 15} {$bit >= 0} {incr bit -1} {
-  lappend east_order "phy_cell_data\[$bit\]"
+if {$placed != [llength $pins]} {
+  error "the pin table has [llength $pins] pins, the block $placed ports"
 }
-lappend east_order phy_cell_valid phy_cell_ready phy_sym_strobe clk_core rst_core_n
-set y [expr {$fb_top + 20.0 + $pin_pitch * ([llength $east_order] - 1)}]
-foreach port $east_order {
-  place_pin -pin_name $port -layer Metal3 -location [list $core_width $y] -pin_size {1.0 0.4} -force_to_die_boundary
-  set y [expr {$y - $pin_pitch}]
-}
-
-# West: MAC streams and their clock and reset, below the ING
-set west_top    [expr {$ing_bottom - 40.0}]
-set west_bottom [expr {$west_top - 480.0}]
-set_io_pin_constraint -pin_names [concat [get_ports mac_*] [get_ports {clk_mac rst_mac_n}]] -region left:$west_bottom-$west_top
-
-# South: test ports on the west part, clear of the FB block
-set_io_pin_constraint -pin_names [get_ports test_*] -region bottom:40-[expr {$fb_x0 - 120.0}]
-
-place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance $pin_pitch
 
 # Record
 set report [open $reports/pins.rpt w]
