@@ -81,7 +81,7 @@ $(RESULTS_DIR)/1_floorplan.odb: $(NETLIST) flow/run.tcl flow/floorplan.tcl flow/
 $(RESULTS_DIR)/2_macros.odb: $(RESULTS_DIR)/1_floorplan.odb flow/macros.tcl
 	$(call LAYOUT_RUN,macros,2_macros)
 
-$(RESULTS_DIR)/3_pins.odb: $(RESULTS_DIR)/2_macros.odb flow/pins.tcl
+$(RESULTS_DIR)/3_pins.odb: $(RESULTS_DIR)/2_macros.odb flow/pins.tcl flow/pin_table.tsv
 	$(call LAYOUT_RUN,pins,3_pins)
 
 $(RESULTS_DIR)/4_pdn.odb: $(RESULTS_DIR)/3_pins.odb flow/pdn.tcl
