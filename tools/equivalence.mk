@@ -32,7 +32,7 @@ join_commas = $(subst $(space),$(comma)$(space),$(strip $(1)))
 # Placed netlist, read straight from the layout database
 # ------------------------------------------------------------------
 
-$(EQUIV_DIR)/placed.v: $(EQUIV_DB) tools/placed_netlist.tcl
+$(EQUIV_DIR)/placed.v: $(EQUIV_DB) $(call content,tools/placed_netlist.tcl)
 	mkdir -p $(EQUIV_DIR)
 	PLACED_DB=$(EQUIV_DB) PLACED_NETLIST=$@ $(LAYOUT) -exit -no_splash -log $(EQUIV_DIR)/placed_netlist.log \
 	  tools/placed_netlist.tcl > /dev/null || { tail -20 $(EQUIV_DIR)/placed_netlist.log; rm -f $@; exit 1; }

@@ -49,7 +49,17 @@ $(SYNTH_DIR)/files.f: FORCE
 .PHONY: FORCE
 FORCE:
 
-$(SYNTH_DIR)/$(DESIGN_NAME).v: $(SYNTH_DIR)/files.f tools/synth.tcl $(SDC_FILES) $(shell grep -v '^#' $(SYNTH_DIR)/files.f 2>/dev/null)
+# Sources count by content, not by date: each has a checksum file that is rewritten only when the source changes
+CHECKSUM_DIR ?= build/checksums
+content = $(patsubst %,$(CHECKSUM_DIR)/%.sha256,$(1))
+
+$(CHECKSUM_DIR)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+
+$(SYNTH_DIR)/$(DESIGN_NAME).v: $(SYNTH_DIR)/files.f \
+                                $(call content,tools/synth.tcl $(SDC_FILES) $(shell grep -v '^#' $(SYNTH_DIR)/files.f 2>/dev/null))
 	SYNTH_TOP=$(DESIGN_NAME) SYNTH_FILE_LIST=$(SYNTH_DIR)/files.f SYNTH_DIR=$(SYNTH_DIR) ENC_WIDTH=$(ENC_WIDTH) \
 	SYNTH_SDC=$(SYNTH_SDC) THREADS=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
 	$(SYNTHESIS) --run-record $(SYNTH_DIR)/run_record.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
@@ -75,23 +85,23 @@ LAYOUT_RUN = mkdir -p $(RESULTS_DIR)/logs && $(LAYOUT_ENV) $(LAYOUT) -exit -no_s
              ! grep -E '$(UNMATCHED)' $(RESULTS_DIR)/logs/$(2).log \
              || { echo 'a constraint matches nothing'; rm -f $(RESULTS_DIR)/$(2).odb; exit 1; }
 
-$(RESULTS_DIR)/1_floorplan.odb: $(NETLIST) flow/run.tcl flow/floorplan.tcl flow/scan_swap.tcl $(SDC_FILES)
+$(RESULTS_DIR)/1_floorplan.odb: $(NETLIST) $(call content,flow/run.tcl flow/floorplan.tcl flow/scan_swap.tcl $(SDC_FILES))
 	$(call LAYOUT_RUN,floorplan,1_floorplan)
 
-$(RESULTS_DIR)/2_macros.odb: $(RESULTS_DIR)/1_floorplan.odb flow/macros.tcl
+$(RESULTS_DIR)/2_macros.odb: $(RESULTS_DIR)/1_floorplan.odb $(call content,flow/macros.tcl)
 	$(call LAYOUT_RUN,macros,2_macros)
 
-$(RESULTS_DIR)/3_pins.odb: $(RESULTS_DIR)/2_macros.odb flow/pins.tcl flow/pin_table.tsv
+$(RESULTS_DIR)/3_pins.odb: $(RESULTS_DIR)/2_macros.odb $(call content,flow/pins.tcl flow/pin_table.tsv)
 	$(call LAYOUT_RUN,pins,3_pins)
 
-$(RESULTS_DIR)/4_pdn.odb: $(RESULTS_DIR)/3_pins.odb flow/pdn.tcl
+$(RESULTS_DIR)/4_pdn.odb: $(RESULTS_DIR)/3_pins.odb $(call content,flow/pdn.tcl)
 	$(call LAYOUT_RUN,pdn,4_pdn)
 
-$(RESULTS_DIR)/5_place.odb: $(RESULTS_DIR)/4_pdn.odb flow/place.tcl flow/scan_stitch.tcl
+$(RESULTS_DIR)/5_place.odb: $(RESULTS_DIR)/4_pdn.odb $(call content,flow/place.tcl flow/scan_stitch.tcl)
 	$(call LAYOUT_RUN,place,5_place)
 
 # Pictures, drawn by OpenROAD from the DEF
-$(RESULTS_DIR)/layout.png: $(RESULTS_DIR)/5_place.odb flow/images.tcl
+$(RESULTS_DIR)/layout.png: $(RESULTS_DIR)/5_place.odb $(call content,flow/images.tcl)
 	RESULTS_DIR=$(RESULTS_DIR) QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_splash \
 	  -log $(RESULTS_DIR)/logs/images.log flow/images.tcl > /dev/null
 	test -s $(RESULTS_DIR)/density.png -a -s $(RESULTS_DIR)/congestion.png -a -s $(RESULTS_DIR)/layout_small.png -a -s $(RESULTS_DIR)/congestion_small.png
@@ -116,7 +126,8 @@ images: $(RESULTS_DIR)/layout.png
 
 MODES := func mbist shift
 
-$(RESULTS_DIR)/reports/5_place_%_slack.rpt: $(RESULTS_DIR)/5_place.odb flow/report_modes.tcl constraints/%.sdc constraints/common.sdc
+$(RESULTS_DIR)/reports/5_place_%_slack.rpt: $(RESULTS_DIR)/5_place.odb \
+                                             $(call content,flow/report_modes.tcl constraints/%.sdc constraints/common.sdc)
 	RESULTS_DIR=$(RESULTS_DIR) REPORT_STAGE=5_place REPORT_MODE=$* THREADS=$(THREADS) \
 	$(LAYOUT) -exit -no_splash -log $(RESULTS_DIR)/logs/5_place_$*_slack.log flow/report_modes.tcl > /dev/null \
 	  || { tail -20 $(RESULTS_DIR)/logs/5_place_$*_slack.log; exit 1; }

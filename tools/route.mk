@@ -16,13 +16,13 @@ LATE_RUN = mkdir -p $(RESULTS_DIR)/logs && $(LAYOUT_ENV) $(LAYOUT) -exit -no_spl
 
 LATE_SCRIPTS = flow/run_late.tcl flow/clock_nets.tcl $(SDC_FILES)
 
-$(RESULTS_DIR)/6_cts.odb: $(RESULTS_DIR)/5_place.odb flow/cts.tcl $(LATE_SCRIPTS)
+$(RESULTS_DIR)/6_cts.odb: $(RESULTS_DIR)/5_place.odb $(call content,flow/cts.tcl $(LATE_SCRIPTS))
 	$(call LATE_RUN,cts,6_cts)
 
-$(RESULTS_DIR)/7_route.odb: $(RESULTS_DIR)/6_cts.odb flow/route.tcl flow/sram_keepouts.tcl $(LATE_SCRIPTS)
+$(RESULTS_DIR)/7_route.odb: $(RESULTS_DIR)/6_cts.odb $(call content,flow/route.tcl flow/sram_keepouts.tcl $(LATE_SCRIPTS))
 	$(call LATE_RUN,route,7_route)
 
-$(RESULTS_DIR)/8_final.odb: $(RESULTS_DIR)/7_route.odb flow/final.tcl $(LATE_SCRIPTS)
+$(RESULTS_DIR)/8_final.odb: $(RESULTS_DIR)/7_route.odb $(call content,flow/final.tcl $(LATE_SCRIPTS))
 	$(call LATE_RUN,final,8_final)
 
 $(RESULTS_DIR)/6_cts.def: $(RESULTS_DIR)/6_cts.odb ;
@@ -45,7 +45,7 @@ SIGNOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 FINAL_SPEF_DIR  := $(RESULTS_DIR)/8_final_parasitics
 ECO_SPEF_DIR    ?= $(FINAL_SPEF_DIR)
 
-$(foreach corner,$(SIGNOFF_CORNERS),$(FINAL_SPEF_DIR)/$(corner).spef) &: $(RESULTS_DIR)/8_final.def flow/extract.tcl
+$(foreach corner,$(SIGNOFF_CORNERS),$(FINAL_SPEF_DIR)/$(corner).spef) &: $(RESULTS_DIR)/8_final.def $(call content,flow/extract.tcl)
 	mkdir -p $(RESULTS_DIR)/logs
 	EXTRACT_DIR=$(FINAL_SPEF_DIR) EXTRACT_DEF=$(RESULTS_DIR)/8_final.def EXTRACT_LEFS="$(GDS_LEFS)" THREADS=$(THREADS) \
 	$(EXTRACTOR) -no_splash -exit -log $(RESULTS_DIR)/logs/8_final_extract.log flow/extract.tcl > /dev/null \
@@ -56,7 +56,7 @@ ECO_HOLD_OPTIONS ?= -hold_missed_only
 
 $(RESULTS_DIR)/9_eco.odb: export ECO_SPEF_DIR := $(ECO_SPEF_DIR)
 $(RESULTS_DIR)/9_eco.odb: export ECO_HOLD_OPTIONS := $(ECO_HOLD_OPTIONS)
-$(RESULTS_DIR)/9_eco.odb: $(RESULTS_DIR)/8_final.odb flow/eco.tcl flow/sram_keepouts.tcl $(LATE_SCRIPTS) \
+$(RESULTS_DIR)/9_eco.odb: $(RESULTS_DIR)/8_final.odb $(call content,flow/eco.tcl flow/sram_keepouts.tcl $(LATE_SCRIPTS)) \
                           $(foreach corner,$(SIGNOFF_CORNERS),$(ECO_SPEF_DIR)/$(corner).spef)
 	$(call LATE_RUN,eco,9_eco)
 
@@ -66,7 +66,7 @@ $(RESULTS_DIR)/9_eco.def $(RESULTS_DIR)/9_eco.v &: $(RESULTS_DIR)/9_eco.odb ;
 FINAL_STAGE := 9_eco
 
 # GDS: the final DEF streamed with the kit's cell and SRAM layouts
-$(RESULTS_DIR)/$(FINAL_STAGE).gds: $(RESULTS_DIR)/$(FINAL_STAGE).def flow/stream_gds.py
+$(RESULTS_DIR)/$(FINAL_STAGE).gds: $(RESULTS_DIR)/$(FINAL_STAGE).def $(call content,flow/stream_gds.py)
 	$(KLAYOUT) -zz -r flow/stream_gds.py -rd def_file=$(RESULTS_DIR)/$(FINAL_STAGE).def -rd out=$@ \
 	  -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
 	  -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd top=$(DESIGN_NAME) \
@@ -74,7 +74,7 @@ $(RESULTS_DIR)/$(FINAL_STAGE).gds: $(RESULTS_DIR)/$(FINAL_STAGE).def flow/stream
 
 # Pictures of the routed block, drawn by OpenROAD from the final DEF, with global routing's overflow report
 ROUTED_IMAGES := $(foreach picture,layout layout_small congestion_small,$(RESULTS_DIR)/$(FINAL_STAGE)_$(picture).png)
-$(ROUTED_IMAGES) &: $(RESULTS_DIR)/$(FINAL_STAGE).def $(RESULTS_DIR)/7_route.odb flow/images_routed.tcl
+$(ROUTED_IMAGES) &: $(RESULTS_DIR)/$(FINAL_STAGE).def $(RESULTS_DIR)/7_route.odb $(call content,flow/images_routed.tcl)
 	rm -f $(ROUTED_IMAGES)
 	RESULTS_DIR=$(RESULTS_DIR) IMAGE_STAGE=$(FINAL_STAGE) QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_splash \
 	  -log $(RESULTS_DIR)/logs/images_routed.log flow/images_routed.tcl > /dev/null
@@ -93,8 +93,8 @@ gds: $(RESULTS_DIR)/$(FINAL_STAGE).gds
 # Clock targets on the final database
 # ------------------------------------------------------------------
 
-$(RESULTS_DIR)/reports/clocks.rpt: $(RESULTS_DIR)/$(FINAL_STAGE).odb $(RESULTS_DIR)/$(FINAL_STAGE).def flow/clock_report.tcl flow/check_clocks.py \
-                                   flow/clock_nets.tcl $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef)
+$(RESULTS_DIR)/reports/clocks.rpt: $(RESULTS_DIR)/$(FINAL_STAGE).odb $(RESULTS_DIR)/$(FINAL_STAGE).def \
+                                   $(call content,flow/clock_report.tcl flow/check_clocks.py flow/clock_nets.tcl) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef)
 	RESULTS_DIR=$(RESULTS_DIR) VIEWS_DIR=$(VIEWS_DIR) FLOW_SDC=$(FLOW_SDC) THREADS=$(THREADS) DESIGN_NAME=$(DESIGN_NAME) \
 	CLOCK_STAGE=$(FINAL_STAGE) $(LAYOUT) -exit -no_splash -log $(RESULTS_DIR)/logs/clock_report.log flow/clock_report.tcl > /dev/null \
 	  || { tail -20 $(RESULTS_DIR)/logs/clock_report.log; exit 1; }
@@ -116,7 +116,7 @@ check-clocks: $(RESULTS_DIR)/reports/clocks.rpt
 VIEW_SPEF_DIR   := $(RESULTS_DIR)/$(FINAL_STAGE)_parasitics
 VIEW_SPEF_FILES := $(foreach corner,$(SIGNOFF_CORNERS),$(VIEW_SPEF_DIR)/$(corner).spef)
 
-$(VIEW_SPEF_FILES) &: $(RESULTS_DIR)/$(FINAL_STAGE).def flow/extract.tcl
+$(VIEW_SPEF_FILES) &: $(RESULTS_DIR)/$(FINAL_STAGE).def $(call content,flow/extract.tcl)
 	mkdir -p $(RESULTS_DIR)/logs
 	EXTRACT_DIR=$(VIEW_SPEF_DIR) EXTRACT_DEF=$(RESULTS_DIR)/$(FINAL_STAGE).def EXTRACT_LEFS="$(GDS_LEFS)" THREADS=$(THREADS) \
 	$(EXTRACTOR) -no_splash -exit -log $(RESULTS_DIR)/logs/$(FINAL_STAGE)_extract.log flow/extract.tcl > /dev/null \
@@ -125,20 +125,20 @@ $(VIEW_SPEF_FILES) &: $(RESULTS_DIR)/$(FINAL_STAGE).def flow/extract.tcl
 VIEW_ENV      = RESULTS_DIR=$(RESULTS_DIR) VIEWS_DIR=$(VIEWS_DIR) DESIGN_NAME=$(DESIGN_NAME) THREADS=$(THREADS) \
                 VIEW_STAGE=$(FINAL_STAGE) VIEW_SPEF_DIR=$(VIEW_SPEF_DIR)
 
-$(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v &: $(RESULTS_DIR)/$(FINAL_STAGE).odb flow/views.tcl
+$(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v &: $(RESULTS_DIR)/$(FINAL_STAGE).odb $(call content,flow/views.tcl)
 	mkdir -p $(VIEWS_DIR)/logs
 	$(VIEW_ENV) VIEW_KIND=abstract VIEW_CORNER=typ VIEW_MODE=func \
 	$(LAYOUT) -exit -no_splash -log $(VIEWS_DIR)/logs/abstract.log flow/views.tcl > /dev/null \
 	  || { tail -20 $(VIEWS_DIR)/logs/abstract.log; exit 1; }
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.spef $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(RESULTS_DIR)/$(FINAL_STAGE).odb flow/views.tcl $(SDC_FILES) \
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.spef $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(RESULTS_DIR)/$(FINAL_STAGE).odb $(call content,flow/views.tcl $(SDC_FILES)) \
                                                                     $(VIEW_SPEF_FILES)
 	mkdir -p $(VIEWS_DIR)/logs
 	$(VIEW_ENV) VIEW_KIND=corner VIEW_CORNER=$* VIEW_MODE=func \
 	$(LAYOUT) -exit -no_splash -log $(VIEWS_DIR)/logs/corner_$*.log flow/views.tcl > /dev/null \
 	  || { tail -20 $(VIEWS_DIR)/logs/corner_$*.log; exit 1; }
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(RESULTS_DIR)/$(FINAL_STAGE).odb flow/views.tcl $(SDC_FILES) $(VIEW_SPEF_FILES)
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(RESULTS_DIR)/$(FINAL_STAGE).odb $(call content,flow/views.tcl $(SDC_FILES)) $(VIEW_SPEF_FILES)
 	mkdir -p $(VIEWS_DIR)/logs
 	$(VIEW_ENV) VIEW_KIND=mode VIEW_CORNER=slow VIEW_MODE=$* \
 	$(LAYOUT) -exit -no_splash -log $(VIEWS_DIR)/logs/mode_$*.log flow/views.tcl > /dev/null \
@@ -164,7 +164,7 @@ REPORT_CORNERS := slow fast
 SLACK_REPORTS  := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(REPORT_CORNERS),$(RESULTS_DIR)/reports/$(FINAL_STAGE)_$(mode)_$(corner)_slack.rpt))
 
 # The stem is MODE_CORNER
-$(RESULTS_DIR)/reports/$(FINAL_STAGE)_%_slack.rpt: $(RESULTS_DIR)/$(FINAL_STAGE).odb flow/report_late.tcl $(SDC_FILES) \
+$(RESULTS_DIR)/reports/$(FINAL_STAGE)_%_slack.rpt: $(RESULTS_DIR)/$(FINAL_STAGE).odb $(call content,flow/report_late.tcl $(SDC_FILES)) \
                                             $(foreach corner,$(REPORT_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef)
 	RESULTS_DIR=$(RESULTS_DIR) VIEWS_DIR=$(VIEWS_DIR) THREADS=$(THREADS) DESIGN_NAME=$(DESIGN_NAME) \
 	REPORT_STAGE=$(FINAL_STAGE) REPORT_MODE=$(word 1,$(subst _, ,$*)) REPORT_CORNER=$(word 2,$(subst _, ,$*)) \
