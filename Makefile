@@ -18,7 +18,7 @@ include tools/netlist_sims.mk
 include tools/equivalence.mk
 
 .PHONY: all ci model-check cases rom lint bench early check-floorplan check-sram-inputs check-views compare-views \
-        update-views signoff own-checks clean peak-window power-windows power-mbist power-report
+        update-views signoff own-checks clean macro-spacing peak-window power-windows power-mbist power-report
 
 all: place images check-floorplan check-scan gds images-final views
 
@@ -60,6 +60,10 @@ check-floorplan: $(PLACED_DEF)
 SRAM_CHECK_DEF ?= $(PLACED_DEF)
 check-sram-inputs: $(SRAM_CHECK_DEF)
 	$(PYTHON) flow/check_sram_inputs.py --def $(SRAM_CHECK_DEF)
+
+# The kit's decks on scratch layouts of facing SRAMs, for the gaps of the floorplan
+macro-spacing:
+	$(PYTHON) flow/macro_spacing.py --out $(BUILD_DIR)/macro_spacing --threads 3
 
 # ------------------------------------------------------------------
 # Delivered views

@@ -543,11 +543,16 @@ The macro groups and their placement are listed in the following table.
 The north row is 685 + 703 + (2 x 417 + 40) = 2,262 um of macros against
 2,560 um, leaving about 300 um for channels. Each FB pair is an SRAM mirrored
 below and one upright above a pin channel of about 100 um that both share,
-with halos of at most 10 um on the pin side. A pair is 2 x 191.3 + 100 =
-483 um tall, and two pairs stack to 967 um with 2 um between them, since the
-kit's SRAMs draw NWell and Metal2 up to their edges. The gap clears the Metal2
-spacing between the pairs, but not yet the NWell spacing (NW.b1), which
-needs a wider gap. Two columns with an 80 um gap for the west pairs' buses
+with halos of at most 10 um on the pin side. Two pairs stack in each column
+with 3.78 um between them, which comes out of their channels, so a pair is
+2 x 191.3 + 98.1 = 480.8 um tall and the column keeps release 1.0's height of
+965.4 um. The kit's SRAMs draw NWell right up to their top edges, where the
+two pairs face each other, so the gap holds NW.b1's 1.8 um between the NWells,
+rounded up to one 3.78 um row. Metal2 and Metal4 end within 0.025 um of that
+edge and need at most the 0.6 um wide-metal spacing. The other macros face
+each other across 40 um or more, where the NWell (flush with the side edges
+and 0.225 um past a pin edge) needs at most 2.25 um.
+Two columns with an 80 um gap for the west pairs' buses
 are 2 x 784.5 + 80 = 1,649 um wide. The channel holds both SRAMs' capture,
 write and collar registers, their hold buffers and the frame select, so that
 four 16-bit buses leave the FB block instead of eight 64-bit ones. Between the MAP block (about 300 um tall) and the FB block
@@ -614,7 +619,14 @@ supply enters there. No supply bus runs along the edge, because a second
 rail's bus on the same layer would have to cross the first rail's taps.
 Instead each tap lands through a TopVia2 array on its own rail's TopMetal1
 straps, which run north to south over the whole die. Horizontal TopMetal2
-straps further in tie each rail's TopMetal1 straps into a mesh. Metal1 rails
+straps further in tie each rail's TopMetal1 straps into a mesh. VSS takes the
+lower strap of each pair, so its top strap would end 125 um short of the taps.
+Two more VSS straps, one midway between the top VSS and VDD straps and one
+midway between the top VDD strap and the taps, tie the VSS straps together
+there. Without them, a VSS tap over standard cells feeds
+its strap alone over that length, and the Metal1 rails to the next VSS strap
+45 um away share its current (a Metal1 cell pin read 104.4% of its EM share
+in run r10). Metal1 rails
 follow the rows and reach TopMetal1 through stacked vias. Over every SRAM,
 Metal5 straps cross the macro's Metal4 supply pins (VDD!, VDDARRAY! and VSS!)
 and rise to TopMetal1.

@@ -83,11 +83,13 @@ place_sram RM_IHPSG13_1P_256x32* g_map\[3\].u_sram $map_east $map_lower MX
 # FB block, south-east: pair b holds frame 0 bank b mirrored below and frame 1 bank b upright above its channel; wrapper index 4 * frame + bank
 set fb_east [expr {$core_width - $fb_width}]
 set fb_west [expr {$fb_east - $fb_column - $fb_width}]
-set pair_height [expr {2 * $fb_height + $fb_channel}]
 
-# The SRAMs draw NWell and Metal2 up to their edges, so the pairs may not abut. 2 um clears the Metal2 spacing (M2.b)
-# but not yet the NWell spacing (NW.b1, 1,032 markers in run r10), so the gap is still too small
-set pair_gap    2.0
+# The SRAMs draw NWell up to their top edges, where the two pairs of a column face each other, so the pairs keep
+# NW.b1's 1.8 um between them, rounded up to one row. The gap comes out of the pair channels, so the block keeps
+# release 1.0's height.
+set pair_gap    3.78
+set fb_channel  [expr {$fb_channel - $pair_gap / 2.0}]
+set pair_height [expr {2 * $fb_height + $fb_channel}]
 set pair_pitch  [expr {$pair_height + $pair_gap}]
 foreach bank {0 1 2 3} column [list $fb_west $fb_west $fb_east $fb_east] row {1 0 1 0} {
   set base [expr {$row * $pair_pitch}]
