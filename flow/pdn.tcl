@@ -47,6 +47,19 @@ add_pdn_stripe -grid core_grid -layer TopMetal1 -width $tm1_width -pitch $tm1_pi
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width $tm2_width -pitch $tm2_pitch -offset $tm2_offset \
   -spacing [expr {$tm2_pitch / 2.0 - $tm2_width}]
 
+# VSS takes the lower strap of each pair, so its top strap ends 125 um short of its taps. Where a VSS tap sits over standard
+# cells, its strap then carries the tap current alone over that length, and the Metal1 rails to the next VSS strap, 45 um
+# away, share it. Two more VSS straps, midway between the top VSS and VDD straps and midway between the top VDD strap and
+# the taps, tie the VSS straps together there.
+set vss_top    [expr {$tm2_last + $tm2_width / 2.0}]
+set vdd_top    [expr {$tm2_last + $tm2_pitch / 2.0 + $tm2_width / 2.0}]
+set vss_middle [expr {($vss_top + $vdd_top - $tm2_width) / 2.0}]
+set vss_north  [expr {($vdd_top + $core_height - $tap_length) / 2.0}]
+foreach offset [list $vss_middle $vss_north] {
+  add_pdn_stripe -grid core_grid -layer TopMetal2 -nets VSS -width $tm2_width -pitch $tm2_pitch -offset $offset \
+    -number_of_straps 1
+}
+
 # Twice the TopMetal1 over the FB columns, interleaved with the straps above: the south-east is fed over the longest run
 set fb_west [ord::dbu_to_microns [$core xMax]]
 foreach inst [$block getInsts] {
@@ -224,6 +237,18 @@ foreach net_name {VDD VSS} {
 puts $report [format "%-28s %8.2f um at %8.2f um pitch, doubled east of %.2f um" "TopMetal1 straps" $tm1_width $tm1_pitch $fb_west]
 puts $report [format "%-28s %8.2f um at %8.2f um pitch" "TopMetal2 straps" $tm2_width $tm2_pitch]
 puts $report [format "%-28s %d x %d cuts" "TopVia2 array per tap" $rows $columns]
+foreach net_name {VDD VSS} {
+  set top 0
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal2" && [$box xMin] <= [$core xMin] && [$box xMax] >= [$core xMax]} {
+        set top [expr {max($top, [$box yMax])}]
+      }
+    }
+  }
+  puts $report [format "%-28s %8.2f um below the taps" "TopMetal2 $net_name top strap" \
+    [expr {double([$core yMax] - $tap_height - $top) / $dbu}]]
+}
 foreach tap [lsort -integer -index 0 $taps] {
   puts $report [format "tap %-4s x = %10.3f um" [lindex $tap 1] [expr {double([lindex $tap 0]) / $dbu}]]
 }
