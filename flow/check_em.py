@@ -9,9 +9,12 @@
 # of the widest supply shape, cell pin or macro pin that holds it. The solver
 # merges the cuts of a via array into a few connections: each cut is counted
 # with the connection between its nearest lower and upper nodes, and a
-# connection that no cut falls to gets an even share of its array. Links from
-# a cell pin to its own solver node have no metal and are only counted. A
-# segment or via that matches no shape of the DEF stops the check.
+# connection that no cut falls to gets an even share of its array. A link
+# from a cell pin to its own solver node is only counted, and only where it
+# lies on the pin's layer and on no supply wire or pin shape. The position
+# alone is not enough, because a filler's pin centre is also a rail node and
+# a strap or via stack can have a node at the same place. A segment or via
+# that matches no shape of the DEF stops the check.
 
 import argparse
 import csv
@@ -521,17 +524,21 @@ def check_net(net, arguments, layers, text, scale, vias, macros, macro_places):
             arrays[cut_layer].add([box[0] - ARRAY_MARGIN_UM, box[1] - ARRAY_MARGIN_UM,
                                    box[2] + ARRAY_MARGIN_UM, box[3] + ARRAY_MARGIN_UM], len(array_cuts) - 1)
     # The solver ties each cell pin to one node at the mean of its rectangle centres, a link with no metal
-    terminals = set()
+    terminals = defaultdict(set)
     for instance, master, x, y, orientation in macro_places:
         centres = defaultdict(list)
+        pin_layers = defaultdict(set)
         for use, pin, layer, rect in macros[master]["pins"]:
             if (use == "GROUND") != ground:
                 continue
             placed_rect = transform(rect, macros[master]["size"], x, y, orientation)
             pins[layer].add(placed_rect, min(placed_rect[2] - placed_rect[0], placed_rect[3] - placed_rect[1]))
             centres[pin].append(((placed_rect[0] + placed_rect[2]) / 2, (placed_rect[1] + placed_rect[3]) / 2))
-        for points in centres.values():
-            terminals.add(grid_point(sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)))
+            pin_layers[pin].add(layer)
+        for pin, points in centres.items():
+            point = grid_point(sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+            for layer in pin_layers[pin]:
+                terminals[layer].add(point)
 
     items = []
     unmatched = []
@@ -544,7 +551,8 @@ def check_net(net, arguments, layers, text, scale, vias, macros, macro_places):
         if layer0 not in layers or layer1 not in layers:
             raise CheckError(f"{path}:{number_in_file}: layer {layer0} or {layer1} is not in the technology LEF")
 
-        if layer0 == layer1 and (near_terminal(terminals, x0, y0) or near_terminal(terminals, x1, y1)):
+        if layer0 == layer1 and (near_terminal(terminals[layer0], x0, y0) or near_terminal(terminals[layer0], x1, y1)) \
+                and holding_width(pins[layer0], x0, y0, x1, y1, metal[layer0]) is None:
             links.append(current_ma)
             continue
 

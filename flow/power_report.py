@@ -390,8 +390,8 @@ def build_document(arguments, settings, run, layers, items, taps, drops, die, sr
         "flow/check_em.py scales them by 1.25 and compares each with its share of the technology LEF's DC limit, "
         "a wire by its drawn width and a via array by its cut count, with each cut layer's figure read per via "
         "(section 9.4 of the specification). The solver merges the cuts of an array into a few connections, so "
-        "a connection gets the cuts nearest to its two nodes. Links from a cell pin to its solver node are not "
-        "metal and are not judged.")
+        "a connection gets the cuts nearest to its two nodes. A segment at a cell pin's own node is counted "
+        "without a judgement only where it lies on no supply wire or pin shape.")
     lines += paragraph(
         f"The following table gives the worst item of each layer, cut layer and kind of supply pin. The LEF "
         f"limit is for the item's width or cut count, and the last column is the current over {fraction:.0%} of "
