@@ -60,10 +60,19 @@ used = {layout.cell(index).name for index in top_cell.each_child_cell()}
 for cell in layout.each_cell():
     if cell.cell_index() != top_cell.cell_index() and not cell.name.startswith("VIA"):
         cell.clear()
+# Each file is read on its own and its used cells are copied with their own trees, because the kit's SRAM
+# layouts share subcell names with different contents, which one merged read would join
 for path in cell_files:
     if not os.path.isfile(path):
         fail(f"missing cell layout {path}")
-    layout.read(path)
+    library = pya.Layout()
+    library.read(path)
+    for name in used:
+        source = library.cell(name)
+        if source is not None and not name.startswith("VIA"):
+            if not layout.cell(name).is_empty():
+                fail(f"cell {name} is in more than one cell layout")
+            layout.cell(name).copy_tree(source)
 
 # Every placed cell must now have a layout
 empty = sorted(name for name in used if not name.startswith("VIA") and layout.cell(name).is_empty())
