@@ -606,6 +606,17 @@ register tree, with no separate macro tree. Insertion delay is at most 3.0 ns
 and skew at most 0.6 ns at every corner, SRAM clock pins included. clk_mac and
 test_tck have small trees near their pins.
 
+Each clock port drives a single sg13g2_buf_16 entry buffer within a few
+microns of its pin, and the clock's tree is built from that buffer's output.
+A port then carries only one buffer input, so the block's timing models, which
+treat the clock port as ideal, describe the port as the block times it. Driven
+from the port, the clk_mac tree's root sat 0.58 mm from its pin, and that wire
+alone made the models read 10 to 20 ps more or less slack than the block at
+every MAC port (run r10). The clk_mac registers, the logic in front of them
+and the MAC port buffers are kept in a placement region 200 um deep along the
+west edge, from 50 um below the lowest MAC pin up to the ING, so that every
+MAC stream input and output is registered at the west edge.
+
 9 Power grid, IR and EM
 =======================
 

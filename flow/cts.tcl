@@ -29,6 +29,32 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins taken off the clock nets: [llength $sram_pins]"
 
+# Entry buffers. Each clock drives a single buffer beside its pin, and its tree is built from that buffer's output.
+# Driven from the port, the clk_mac root sat 0.58 mm from the pin, so the port's load held that wire, which the
+# block's timing models, written with an ideal clock port, can only give as pin capacitance.
+set entry_cell  sg13g2_buf_16
+set entry_inset [expr {round(4.0 * $dbu)}]
+set core        [$block getCoreArea]
+set entry_buffers {}
+foreach clock $clocks {
+  set box [[$block findBTerm $clock] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $entry_inset), [$core xMax] - 3 * $entry_inset)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $entry_inset), [$core yMax] - 3 * $entry_inset)}]
+  set buffer [insert_buffer -buffer_cell $entry_cell -net [get_nets $clock] -buffer_name ${clock}_entry \
+                -net_name ${clock}_entry -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+  set_dont_touch $buffer
+  lappend entry_buffers $clock [get_full_name $buffer]
+
+  # A buffer beside a pin in a placement region joins its group, or legalization puts it outside the region
+  foreach region [$block getRegions] {
+    foreach boundary [$region getBoundaries] {
+      if {$x >= [$boundary xMin] && $x < [$boundary xMax] && $y >= [$boundary yMin] && $y < [$boundary yMax]} {
+        [lindex [$region getGroups] 0] addInst [sta::sta_to_db_inst $buffer]
+      }
+    }
+  }
+}
+
 # Metal5 supply stripes that run out of an SRAM to a TopMetal1 strap close over the rows beside it. A tree buffer under
 # one has to leave its wide trunk rule to reach the upper layers, so no cell stands under these ends.
 set stripe_ends 0
@@ -80,6 +106,17 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 puts "placement blockages under Metal5 stripe ends beside SRAMs: $stripe_ends"
+set entry_report [open $reports/cts_entry_buffers.rpt w]
+puts $entry_report [format "%-9s %-24s %10s %10s %10s" clock buffer x_um y_um from_pin_um]
+dict for {clock name} $entry_buffers {
+  set box [[$block findBTerm $clock] getBBox]
+  lassign [pin_centre [input_term [$block findInst $name]]] x y
+  set distance [expr {(abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)) / double($dbu)}]
+  puts $entry_report [format "%-9s %-24s %10.2f %10.2f %10.2f" $clock $name [expr {double($x) / $dbu}] \
+                        [expr {double($y) / $dbu}] $distance]
+}
+close $entry_report
+puts [exec cat $reports/cts_entry_buffers.rpt]
 
 # Trees
 estimate_parasitics -placement
