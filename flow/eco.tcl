@@ -44,12 +44,16 @@ foreach scene [lmap scene [get_scenes *] {get_name $scene}] {
 report_parasitic_annotation
 report_slack 9_eco_before
 
-# Routing session for the edits
+# Routing session for the edits; fill cells go, and the decaps stay where routing placed them
 set_global_routing_layer_adjustment Metal2 0.30
 set_global_routing_layer_adjustment Metal3 0.30
 set_global_routing_layer_adjustment Metal4-Metal5 0.10
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-remove_fillers
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
 global_route -start_incremental
 
 # Cells and net pins before the repair

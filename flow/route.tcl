@@ -186,6 +186,12 @@ if {$setup_slack < -0.20 || $hold_slack < -0.10} {
 repair_antennas sg13g2_antennanp -ratio_margin 10
 detailed_placement
 check_placement
+
+# Decaps in two rows of five. With fill cells alone the block's global Activ density is 33.3%, under the kit's 35%.
+# An sg13g2_decap_8 holds 5.35 um2 of Activ inside its outline and the fill cells of the same width about 3.6, so
+# the share brings the density to about 35.5%.
+place_decaps $block $keepouts 0.4
+check_placement
 global_connect
 
 # Detailed route
@@ -200,7 +206,7 @@ if {[worst_slack max] < 0.0 || [worst_slack min] < 0.0} {
   report_slack 7_route_repaired
 }
 
-# Fill cells, none in the keep-outs round the SRAMs
+# Fill cells between the decaps, none in the keep-outs round the SRAMs
 fill_outside_keepouts $block $keepouts
 global_connect
 check_placement
