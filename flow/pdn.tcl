@@ -185,6 +185,8 @@ for {set tap 0} {$tap < $tap_count} {incr tap} {
 }
 
 set taps {}
+set bar_reach [expr {round(60.0 * $dbu)}]
+set bars 0
 foreach net_name {VDD VSS} {
   set net   [$block findNet $net_name]
   set bterm [$block findBTerm $net_name]
@@ -209,6 +211,18 @@ foreach net_name {VDD VSS} {
     odb::dbBox_create $pin $top_metal2 $x0 $y0 $x1 $y1
     $pin setPlacementStatus FIRM
     lappend taps [list $x $net_name]
+
+    # A strap of the same rail 45 um away has no TopMetal2 above it up to the edge, so the Metal1 rails between its
+    # stacks and the tap strap's carried the difference (67.4% of the EM share on the edge rail, 119% under MBIST).
+    # A TopMetal2 bar inside the block lands the tap on that strap too; the pin stays the tap alone.
+    foreach partner [strap_centres $net_name] {
+      if {$partner != $x && abs($partner - $x) <= $bar_reach} {
+        odb::dbSBox_create $swire $top_metal2 [expr {min($x0, $partner - $tap_width / 2)}] $y0 \
+          [expr {max($x1, $partner + $tap_width / 2)}] $y1 STRIPE
+        odb::dbSBox_create $swire $tap_via $partner [expr {($y0 + $y1) / 2}] STRIPE
+        incr bars
+      }
+    }
   }
 }
 
@@ -237,6 +251,7 @@ foreach net_name {VDD VSS} {
 puts $report [format "%-28s %8.2f um at %8.2f um pitch, doubled east of %.2f um" "TopMetal1 straps" $tm1_width $tm1_pitch $fb_west]
 puts $report [format "%-28s %8.2f um at %8.2f um pitch" "TopMetal2 straps" $tm2_width $tm2_pitch]
 puts $report [format "%-28s %d x %d cuts" "TopVia2 array per tap" $rows $columns]
+puts $report [format "%-28s %d" "TopMetal2 bars to a strap" $bars]
 foreach net_name {VDD VSS} {
   set top 0
   foreach swire [[$block findNet $net_name] getSWires] {
