@@ -213,7 +213,7 @@ def model_prologue(arguments, corner, wrapper, constraint_lines):
     ]
 
 
-def flat_prologue(arguments, corner):
+def flat_prologue(arguments, corner, constraints):
     signoff = Path(arguments.signoff)
     netlist = signoff / "layout" / "final.v"
     parasitics = signoff / "parasitics" / f"{CELL_CORNERS[corner]}.spef"
@@ -230,7 +230,26 @@ def flat_prologue(arguments, corner):
         f"read_spef {parasitics}",
         "set ::clock_tree_built 1",
         f"source constraints/{arguments.mode}.sdc",
+        *signoff_budgets(constraints),
     ]
+
+
+# The SDC picks its reference register again in each session, and two registers within a picosecond of the mean
+# arrival can swap between sessions, so the flat session takes each port budget with sign-off's own reference pin
+def signoff_budgets(constraints):
+    lines = []
+    for command in ("set_input_delay", "set_output_delay"):
+        for fields in constraints[command]:
+            port = object_name(fields[-1], "ports")
+            if not PORT_PATTERN.match(port):
+                continue
+            if "-reference_pin" not in fields:
+                raise CheckError(f"{command} on {port} has no reference pin")
+            clock = object_name(option(fields, "-clock"), "clocks")
+            pin = object_name(option(fields, "-reference_pin"), "pins")
+            lines.append(f"{command} {float(fields[0]):.6f} -clock {clock} {'-max' if '-max' in fields else '-min'} "
+                         f"-reference_pin [get_pins {{{pin}}}] [get_ports {{{port}}}]")
+    return lines
 
 
 # ------------------------------------------------------------------
@@ -256,7 +275,7 @@ def compare_corner(arguments, corner, declarations, work, table):
     model = run_session(arguments, f"model_{corner}",
                         model_prologue(arguments, corner, wrapper, model_constraints(constraints, references)),
                         ports, work)
-    flat = run_session(arguments, f"flat_{corner}", flat_prologue(arguments, corner), ports, work)
+    flat = run_session(arguments, f"flat_{corner}", flat_prologue(arguments, corner, constraints), ports, work)
 
     # The flat session against sign-off's own figures
     matched = 0
