@@ -315,3 +315,83 @@ build.
      - None in the views. The PHY ports agree within 5 ps. The MAC row
        stays open, and the comparison holds the MAC ports to 15 ps.
      - make compare-views, r08
+
+4 Findings for release 1.1
+==========================
+
+Release 1.1 is built from the RTL of release 1.0 with changes to the
+floorplan, pin, grid, placement, clock tree, routing and ECO scripts only. The
+cases below were found by reading release 1.0 and run r10, and by the
+development runs toward release 1.1. Run r11 is the release run.
+
+.. list-table:: Findings for release 1.1
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - D1
+     - The stacked FB pairs abutted in release 1.0 (2,581 M2.b and 516
+       NW.b1 markers in the deck's raw output, inside the SRAMs, which
+       sign-off does not count), and r10's 2 um gap still showed 1,032
+       NW.b1 markers. Those came from sign-off's stand-in for the kit's
+       SRAMs, which keeps their NWell within 3 um of another outline
+       without its ties; the kit's full layouts at 2 um are clean.
+     - serious
+     - The pairs keep 3.78 um, derived from the drawn NWell at the SRAMs'
+       top edges and NW.b1's 1.8 um, rounded up to one row, and taken
+       from the pair channels so that the FB block keeps its height
+       (specification, section 7.2). make macro-spacing runs the kit's
+       decks on every facing pair and on each SRAM alone.
+     - make macro-spacing; raw deck output of r11's GDS: no marker
+   * - D2
+     - The pins were placed from macro positions by the pin placer, so
+       r10 moved the 21 east pins 2.1 um north and reordered 86 west and
+       south pins, all under chip integration's routing.
+     - serious
+     - Every signal pin is placed from a pin table generated from release
+       1.0's LEF, and the views check holds the built LEF and the
+       integration notes to that table (it fails on a pin moved by one
+       track).
+     - make check-views, r11
+   * - D3
+     - VSS takes the lower TopMetal2 strap of each pair, so its top strap
+       ended 125 um short of the taps. Where the VSS tap at x = 1470 um
+       sits over standard cells, the Metal1 rails to the VSS strap 45 um
+       east carried the difference between the two straps: a cell pin
+       read 104.4% of its EM share in r10 (91.0% in release 1.0). The EM
+       check also left about 115,000 segments of real metal unjudged,
+       taking them for links from cell pins by position alone.
+     - serious
+     - Two VSS TopMetal2 straps between the top VSS strap and the taps,
+       and a TopMetal2 bar inside the block from each tap to the strap of
+       its rail 45 um away. The EM check counts a segment as a pin link
+       only on the pin's layer and off every supply shape, and judges the
+       rest.
+     - flow/check_em.py on r11 (functional and MBIST windows)
+   * - D4
+     - clk_mac reached its tree root over about 0.58 mm from the port, a
+       wire the timing models can only give as pin capacitance, so the
+       models read 10 to 20 ps off the block at every MAC port (20.5 ps
+       in r10). The strobe register sat up to 830 um and the PHY output
+       registers about 190 um from their pins, against the specification
+       (section 6.2), and the port buffers' slow edges over those wires
+       put single ports up to 0.24 ns off in a development run.
+     - minor
+     - An entry buffer at each clock pin drives its tree, the clk_mac
+       logic is kept in a region at the west edge, and the strobe and
+       PHY output registers are placed beside their pins before
+       legalization.
+     - make compare-views, r11
+   * - D5
+     - The global Activ density was 33.33% against the kit's 35% (AFil.g)
+       with fill cells alone. A note that the kit's decap cells break
+       M1.b had never been shown.
+     - minor
+     - Decap cells in two rows of five before detailed routing. No kit
+       cell brings its Metal1 closer than 0.235 um to a decap's, and the
+       main deck finds no marker.
+     - extra and density DRC on r11's GDS

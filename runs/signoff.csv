@@ -1,16 +1,16 @@
 name,figure,value
 cwmb,bench_band_idle_cycles,100
 cwmb,bench_throughput_mbps,1380.1
-cwmb,cell_area_um2,1.18673e+06
+cwmb,cell_area_um2,1.18723e+06
 cwmb,core_area_um2,5.14408e+06
 cwmb,die_area_um2,5.14408e+06
 cwmb,excepted_endpoints,9238
 cwmb,exceptions,22
-cwmb,hold_slack_ns,0.097714
+cwmb,hold_slack_ns,0.095232
 cwmb,max_delays_ns,8.695
 cwmb,period_ns,8.695
-cwmb,power_mw,79.6983
-cwmb,setup_slack_ns,1.01705
+cwmb,power_mw,79.1817
+cwmb,setup_slack_ns,1.00805
 cwmb,synth_cells,55476
 cwmb,timed_endpoints,80075
-cwmb,wire_length_um,4.43345e+06
+cwmb,wire_length_um,4.32547e+06
