@@ -165,17 +165,36 @@ def em_items(settings, layers, text, scale, vias, macros, places, srams):
 
 
 def tap_currents(run, taps, total_ma):
-    """Current that leaves each tap's nodes into the grid, from the solver's own file."""
+    """Current that each tap feeds into the grid, from the solver's own file.
+
+    A tap's own metal is its shape on the tap layer and whatever joins it on that layer within the tap's rows (the
+    bar to a second strap of its rail); the current that leaves that metal through any other segment or via is the
+    tap's current. The solver gives each current without its direction, so the sum is checked against the power.
+    """
     for net in NETS:
         net_taps = [tap for tap in taps if tap["net"] == net]
-        sums = [0.0] * len(net_taps)
         path = run["folder"] / "ir" / f"{net}.current.csv"
         rows = check_em.read_rows(path, check_em.NODE_HEADER)
-        for number, row in enumerate(rows, start=2):
-            ends = [(row[0], float(row[1]), float(row[2])), (row[3], float(row[4]), float(row[5]))]
-            for index, tap in enumerate(net_taps):
-                held = [layer == tap["layer"] and inside(tap["box"], x, y) for layer, x, y in ends]
-                if held[0] != held[1]:
+        ends = [((row[0], float(row[1]), float(row[2])), (row[3], float(row[4]), float(row[5]))) for row in rows]
+        owned = []
+        for tap in net_taps:
+            layer, box = tap["layer"], tap["box"]
+            nodes = {node for pair in ends for node in pair
+                     if node[0] == layer and inside(box, node[1], node[2])}
+            grown = True
+            while grown:
+                grown = False
+                for first, second in ends:
+                    if first[0] == layer == second[0] and (first in nodes) != (second in nodes):
+                        other = second if first in nodes else first
+                        if box[1] - 1e-6 <= other[2] <= box[3] + 1e-6:
+                            nodes.add(other)
+                            grown = True
+            owned.append(nodes)
+        sums = [0.0] * len(net_taps)
+        for number, (row, (first, second)) in enumerate(zip(rows, ends), start=2):
+            for index, nodes in enumerate(owned):
+                if (first in nodes) != (second in nodes):
                     sums[index] += abs(check_em.number(path, number, row[6])) * 1e3
         for tap, current in zip(net_taps, sums):
             tap["current_ma"] = current
@@ -371,7 +390,8 @@ def build_document(arguments, settings, run, layers, items, taps, drops, die, sr
         f"leakage {figures['leakage_power_mw']:.3f} mW.")
     lines += paragraph(
         "The following table gives the current of each tap, taken from the grid solver's segment currents where "
-        "they leave the tap's pin, at the peak and at 1.25 times it.")
+        "they leave the tap's own TopMetal2 (its pin and, where it has one, its bar to a second strap of its rail), "
+        "at the peak and at 1.25 times it.")
     rows = []
     for tap in taps:
         rows.append([tap["net"], f"{tap['x']:.1f}", f"{tap['current_ma']:.2f}", f"{tap['current_ma'] * scale:.2f}"])
