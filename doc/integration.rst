@@ -52,22 +52,24 @@ until the block's registers are clocked.
    ============================  ========  ===============  ===============  =====
 
 The mean clock arrival after the clock port's edge at the registers of each
-clock's ports is given below for each corner (run r08, sign-off's clocks
+clock's ports is given below for each corner (run r11, sign-off's clocks
 check). The Liberty models hold these insertion delays in their
 arcs, so the chip times the block's ports with the models and its own clock
 at the block's clock pins. The budgets assume that the PHY's mapper and the
 MAC clock their registers at the block's mean arrival, so the chip's tree must
 balance their clocks against the block's clock pins plus these delays.
-clk_core enters beside the PHY pins to keep that tree short.
+clk_core enters beside the PHY pins to keep that tree short. Each clock pin
+drives a single sg13g2_buf_16 entry buffer beside it, so a clock pin's load
+is that buffer's input alone.
 
 .. table:: Mean clock arrival at the block's registers
 
    ========  ========  ========  ========
    Clock     slow      typical   fast
    ========  ========  ========  ========
-   clk_core  1.701 ns  1.106 ns  0.766 ns
-   clk_mac   0.725 ns  0.469 ns  0.324 ns
-   test_tck  0.906 ns  0.582 ns  0.400 ns
+   clk_core  1.599 ns  1.048 ns  0.731 ns
+   clk_mac   0.635 ns  0.408 ns  0.281 ns
+   test_tck  0.600 ns  0.381 ns  0.261 ns
    ========  ========  ========  ========
 
 rst_core_n and rst_mac_n may be asserted and released asynchronously, for any
@@ -295,13 +297,12 @@ peak power, measured from its taps inward. The chip's drop up to the taps adds
 to it, so the chip's own budget must leave that share to the block.
 
 The figures at the peak window are derived in cwmb Power, IR Drop and
-Electromigration (sections 2 to 4). At 1.25 times the peak power of 79.7 mW,
-each rail carries 83 mA through its five taps, the worst static drop is
-7.77 mV on VDD and 8.11 mV on VSS, and the worst item, a Metal1 cell supply
-pin, carries 91.0% of its share of the technology LEF's DC limit, 54.6% of
-the limit itself (run r08). MBIST at the full clk_core rate draws 141.5 mW
-and drops 15.1 mV at 1.25 times its peak window, within the 24 mV, so it
-needs no lower clock.
+Electromigration (sections 2 to 4). At 1.25 times the peak power of 79.2 mW,
+the worst static drop is 8.65 mV on VDD and 6.83 mV on VSS, and the worst
+item, a Metal1 cell supply pin, carries 72.6% of its share of the technology
+LEF's DC limit (run r11). MBIST at the full clk_core rate draws 140.0 mW and
+drops 13.1 mV at 1.25 times its peak window, within the 24 mV, so it needs no
+lower clock.
 
 8 Views
 =======
@@ -334,15 +335,46 @@ which are also the SPEF views. The models' clock-to-output arcs are nominal
 and take the chip's own OCV derate (the block is signed off with 5%), while
 their setup and hold arcs already hold the block's derated paths. Timed so,
 with sign-off's budgets, drivers and loads, the models give the slack of
-phy_cell_data, phy_cell_valid and phy_sym_strobe within 3.7 ps of the block's
-sign-off timing at all three corners (run r08, ``make compare-views``). The
-MAC ports read up to 16.3 ps more slack in the models than in the block, most
-likely because clk_mac reaches its first tree buffer over about 640 um of
-wire, whose 81 fF a timing model can only give as the pin's capacitance. The
-hold checks of phy_cell_ready and mac_out_tready read 39.9 ps and 52.2 ps less
-slack in the models, which only costs the chip margin. The chip should keep
-20 ps of its own hold and setup margin on the MAC ports.
+every port within 4.1 ps of the block's sign-off timing at all three corners,
+the MAC ports within 2.9 ps (run r11, ``make compare-views``), with one
+exception. The hold check of phy_cell_ready reads up to 19.1 ps less slack in
+the models, because the model writer times the two inputs of the
+sg13g2_a22oi_1 on its shortest path, both driven by ready, as switching
+together, which makes that gate faster than the block's timer takes it. The
+same effect made up about 35 of the 52 ps by which mac_out_tready's hold read
+low in release 1.0, and the clk_mac port wire, which the entry buffer now
+drives, the rest. A model that reads less slack only costs
+the chip margin, so the chip needs no margin of its own for the models.
 
 The SDC views hold each mode's constraints as the timer resolved them at the
 slow corner, with every budget referred to the register clock pin nearest the
 mean arrival. They name no file and stand alone.
+
+9 Changes in release 1.1
+========================
+
+Release 1.1 is built from the RTL of release 1.0. For chip integration the
+following changes apply, and nothing else at the boundary changed.
+
+.. table:: Changes from release 1.0 to release 1.1
+
+   ==================  ======================================================
+   Item                Change
+   ==================  ======================================================
+   Pins and taps       none: every pin and tap keeps its layer, size and
+                       centre (section 6), checked on the LEF
+   LEF abstract        antenna figures of the pins only
+   Outline, layers     none
+   Clocks              each clock pin drives one sg13g2_buf_16 entry buffer;
+                       the mean arrivals in section 2 changed
+   Timing models       rebuilt; they now agree with the block's sign-off
+                       timing within 4.1 ps at every port check but one
+                       (section 8)
+   Supply              two more VSS TopMetal2 straps and six TopMetal2 bars
+                       inside the block near the taps; the figures in
+                       section 7 changed
+   Macro spacing       the stacked FB SRAM pairs keep 3.78 um, so no DRC
+                       marker lies between two SRAMs in the chip's deck run
+   Activ density       decap cells take the block to 35.45% global Activ,
+                       so the block needs no Activ fill from the chip
+   ==================  ======================================================

@@ -36,6 +36,9 @@ decided something is listed after the table.
                   release
    r10   b477152  sign-off    +0.94 / +0.94   --        0.00      +0.095    --          0      SIGNOFF PASS; own EM and
                                                                                                views checks failed
+   r11   300c65e  sign-off,   +1.01 / +1.01   +2.022    0.00      +0.095    93 tracks   0      55,476 synthesized, 68,189
+                  release                                                   at global          decap cells; SIGNOFF PASS,
+                  1.1                                                       route              release 1.1
    ====  =======  ==========  ==============  ========  ========  ========  ==========  =====  ==========================
 
 RTL freeze
@@ -70,9 +73,13 @@ Records
   with the kit's extra DRC rules, the density rules and the release run.
 - ``r10_fb_gap.rst``: the sign-off run with 2 um between the FB pairs;
   SIGNOFF PASS, but the EM check and the views check failed.
+- ``r11_release_1_1.rst``: release 1.1, with the macro spacing study, the
+  pin table, the grid fix east of the ACC, the clock entry buffers and the
+  decap cells; the whole sign-off, the extra and density rules and the
+  release run.
 
-``signoff.csv`` is written by the sign-off command's ``--record`` option, not
-by hand. It holds the main figures of the r08 build (commit 916b47e,
-recorded from the checks bench, size, placement, routing, power, slack, sdc,
-constrained and exceptions), and the command's record check holds later runs
-to them.
+``signoff.csv`` holds the main figures that the command's record check holds
+later runs to. It is written by the sign-off command's ``--record`` option,
+from the checks bench, size, placement, routing, power, slack, sdc,
+constrained and exceptions; it now holds the figures of r11's build (commit
+300c65e).

@@ -61,8 +61,8 @@ The Liberty models of this layout read up to 20.5 ps more hold slack at the
 MAC outputs than the block has at the slow corner, just over the 20 ps that
 compare-views allows there (16.3 ps in r08 and r09).
 
-The layout of this run is drawn in doc/images/cwmb_routed_r10.png
-(``make images-final`` on the same build).
+The layout of this run was drawn by ``make images-final`` on the same build; the
+picture was replaced by release 1.1's and can be drawn again from commit b477152.
 
 The deck's raw output no longer holds the M2.b markers at the FB pairs, but
 it holds 1,032 NW.b1 markers where r09 had 516, so 2 um is not enough
