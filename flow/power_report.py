@@ -9,6 +9,7 @@ import math
 import re
 import subprocess
 import sys
+from collections import defaultdict
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
@@ -179,17 +180,18 @@ def tap_currents(run, taps, total_ma):
         owned = []
         for tap in net_taps:
             layer, box = tap["layer"], tap["box"]
-            nodes = {node for pair in ends for node in pair
-                     if node[0] == layer and inside(box, node[1], node[2])}
-            grown = True
-            while grown:
-                grown = False
-                for first, second in ends:
-                    if first[0] == layer == second[0] and (first in nodes) != (second in nodes):
-                        other = second if first in nodes else first
-                        if box[1] - 1e-6 <= other[2] <= box[3] + 1e-6:
-                            nodes.add(other)
-                            grown = True
+            in_rows = lambda node: node[0] == layer and box[1] - 1e-6 <= node[2] <= box[3] + 1e-6
+            neighbours = defaultdict(set)
+            for first, second in ends:
+                if in_rows(first) and in_rows(second):
+                    neighbours[first].add(second)
+                    neighbours[second].add(first)
+            nodes = {node for pair in ends for node in pair if node[0] == layer and inside(box, node[1], node[2])}
+            reach = list(nodes)
+            while reach:
+                for other in neighbours[reach.pop()] - nodes:
+                    nodes.add(other)
+                    reach.append(other)
             owned.append(nodes)
         sums = [0.0] * len(net_taps)
         for number, (row, (first, second)) in enumerate(zip(rows, ends), start=2):
