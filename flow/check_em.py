@@ -523,7 +523,7 @@ def check_net(net, arguments, layers, text, scale, vias, macros, macro_places):
             # The solver moves merged nodes by up to a node pitch, so arrays are found within a margin
             arrays[cut_layer].add([box[0] - ARRAY_MARGIN_UM, box[1] - ARRAY_MARGIN_UM,
                                    box[2] + ARRAY_MARGIN_UM, box[3] + ARRAY_MARGIN_UM], len(array_cuts) - 1)
-    # The solver ties each cell pin to one node at the mean of its rectangle centres, a link with no metal
+    # Cell pin centres by layer; a segment at one that lies on no supply shape is a link from the pin to its node
     terminals = defaultdict(set)
     for instance, master, x, y, orientation in macro_places:
         centres = defaultdict(list)
