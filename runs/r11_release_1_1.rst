@@ -210,11 +210,16 @@ switching current. The worst EM items east of the ACC, 66.7 to 68.7% on the
 rails and 91.0% on the pins in release 1.0, are now all below the rest of the
 core's worst items.
 
-Not run
--------
-
 The clock entry buffers sit with their near edge within 4 um of the clock
 pins; their input pins are 5.1 um (clk_core), 20.2 um (clk_mac) and 16.4 um
 (test_tck) from the pin centres, because the sg13g2_buf_16 input lies inside
-its wide cell. Power and drop in scan shift, a glitch-aware power figure and
-chip-level flat timing were not run.
+its wide cell. The commit message of 300c65e gives the wire length as 4.33
+mm; it is 4.33 m, as above.
+
+Not run
+-------
+
+Power and drop in scan shift, a glitch-aware power figure and chip-level
+flat timing were not run. During the own checks, make built the Liberty
+views once more although nothing they read had changed; the rebuilt files
+were equal to the committed ones.

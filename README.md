@@ -23,8 +23,9 @@ GDS, so it is not drawn here.*
 **Release 1.1** is commit 300c65e, signed off by run r11: a whole `make
 signoff` on a clean checkout of that commit with an empty build folder
 (`SIGNOFF PASS cwmb: 31 passed`, every own check passed), the kit's extra and
-density DRC rules on its GDS (no marker, global Activ density 35.45%), and `signoff run
-signoff/cwmb.toml --release` on the same build (`SIGNOFF PASS cwmb: 31 passed`; frozen, levels and faults not applicable). It is built
+density DRC rules on its GDS (no marker, global Activ density 35.45%), and
+`signoff run signoff/cwmb.toml --release` on the same build (`SIGNOFF PASS
+cwmb: 31 passed`; frozen, levels and faults not applicable). It is built
 from the RTL of release 1.0. Its pins and taps keep release 1.0's places
 exactly, the stacked FB SRAMs keep 3.78 um between them so that the raw deck
 output holds no marker between two SRAMs, the grid holds the supply EM east
@@ -37,8 +38,10 @@ What changed for integration is listed in the integration notes, section 9
 ([runs/r09_release.rst](runs/r09_release.rst)). It is rebuilt by checking
 out that commit and running `make signoff` in an empty build folder.
 
-Commits after release 1.1 change documents and records only; changes to the
-design go in as a new release.
+Commits after release 1.1 change documents, records, comments and the power
+report's generator (flow/power_report.py, which writes doc/power.rst) only;
+the design, the flow scripts and the checks are those of commit 300c65e
+(tag v1.1), and changes to them go in as a new release.
 
 ## Status
 
@@ -73,7 +76,12 @@ kit's extra rules on each SRAM alone only in sample windows, since a whole
 SRAM takes over ten minutes; the table port starts a read answer without its
 own ready, which the table-write fix makes unreachable; and the testbench's
 PHY model waits a fixed time for the first strobe, too short for a long
-backlog of table writes, which no committed case has. Release 1.0 kept the
+backlog of table writes, which no committed case has; the clk_mac and
+test_tck entry buffers have their near edge within 4 um of the pin, but their
+input pins lie 20.2 and 16.4 um from the pin centres inside the wide
+sg13g2_buf_16; and the own checks rebuild the Liberty views once more
+although nothing they read has changed (the rebuilt files are equal, which
+the sign-off rebuilt check confirms). Release 1.0 kept the
 strobe register up to 830 um and the PHY output registers about 190 um from
 their pins, against the specification's section 6.2; release 1.1 places them
 beside their pins.
