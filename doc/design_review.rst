@@ -395,3 +395,148 @@ development runs toward release 1.1. Run r11 is the release run.
        cell brings its Metal1 closer than 0.235 um to a decap's, and the
        main deck finds no marker.
      - extra and density DRC on r11's GDS
+
+5 Findings for release 1.2
+==========================
+
+Release 1.2 changes the interleaver's minislot walk (specification, section
+2.4) as a functional ECO on release 1.1's routed database. The failing cases
+E1 to E4 are the testbench cases written for it, run on release 1.1's RTL
+(run r12). The change's specification and plan were then reviewed before any
+RTL was written, by working concrete cases through them, and findings R1 to
+R13 came from that review.
+
+.. list-table:: Findings for release 1.2
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - E1
+     - The band run's frames (21 one-cell reads in front of a
+       213-minislot band, M = 256, K = 4) leave 100 idle cycles inside a
+       symbol.
+     - serious
+     - The walk passes over minislots with D = 0 by a cell map and a
+       priority encoder.
+     - walk run, case band_strict (r12 on release 1.1)
+   * - E2
+     - With strobes back to back, a symbol that opens with a run of 60 to
+       106 reads without cells sends its first cell up to 89 cycles late
+       (the fixed latency is 5 cycles, the requirements allow 8).
+     - serious
+     - As E1. Runs of pilot-only minislots in a pilot symbol keep the
+       cost (specification, section 2.4).
+     - walk run, case band_open (r12)
+   * - E3
+     - M = 256, K = 4: a symbol whose every read but the last is empty,
+       behind a symbol of one-cell reads, sends its first cell 126 cycles
+       after its strobe and 121 cycles behind the previous symbol.
+     - serious
+     - As E1.
+     - walk run, case band_worst (r12)
+   * - E4
+     - Random loadings, exclusion masks, pilot patterns and grant splits
+       give first cells up to 28 cycles after their strobes.
+     - serious
+     - As E1.
+     - walk run, case band_random (r12)
+   * - R1
+     - Grants may leave gaps and the first may start above minislot 0
+       (interface specification, section 2.2). A map numbered by the
+       loader's item count, or one that keeps bits of an earlier frame in
+       the gaps, reads ungranted minislots and loses the last granted
+       ones.
+     - serious
+     - The map is written at each minislot's own position and cleared,
+       with its last minislot and flags, when the loader opens the list
+       for a new frame.
+     - model self-test with gaps and odd starts; walk run, band_random
+   * - R2
+     - The priority encoder had no upper bound, so stale or unknown bits
+       above the frame's last granted minislot could be walked (a frame
+       without a set bit, a switch to the map after the last set bit, and
+       power-up).
+     - serious
+     - Clear at list open; the walk ends on the map's last set minislot,
+       and a frame without a set bit is walked as end markers.
+     - model self-test; four-state reset simulation
+   * - R3
+     - The symbol-end test fired on an odd minislot when the last set
+       minislot was the next one, in the next MAP word, whose cells were
+       then lost.
+     - serious
+     - The end test takes the next minislot only when the read's minislot
+       is even and its high lane is read.
+     - model self-test; walk run
+   * - R4
+     - A switch from the word-by-word walk to the map walk in mid-symbol
+       had no defined position, so a minislot of a shared word could be
+       read twice or not at all.
+     - serious
+     - The walk position is the next minislot not yet read in both modes.
+     - walk run; model self-test
+   * - R5
+     - The plan's loop held the grant lookup, about 45 gate levels and
+       0.5 ns of setup slack at the slow corner.
+     - moderate
+     - The loop holds only the mask, the encoder and the tests against the
+       valid grants' lasts; the grant lookup is one stage later.
+     - static timing of the synthesized walker; ECO sign-off slack
+   * - R6
+     - The plan's cell budget (3,100) was low by about 80%.
+     - moderate
+     - Restated as about 6,500 cells. Three maps are kept, one per grant
+       list, because a map per frame buffer could be written by the
+       loader's read-ahead for the next frame while the walker still
+       walks the frame.
+     - synthesized cell count of the ECO configuration
+   * - R7
+     - D can be 0 for a minislot with data columns when every symbol of
+       the frame is a pilot symbol of its pattern.
+     - moderate
+     - The map bit is D != 0 exactly, and the specification says so.
+     - model self-test
+   * - R8
+     - A run of pilot-only reads at a symbol's start still delays its
+       first cell with strobes back to back.
+     - moderate
+     - None in release 1.2: passing over such reads needs the frame base of
+       every MAP word (4,992 flops). Stated in the specification, section
+       2.4, and in the integration notes.
+     - walk run, case band_open
+   * - R9
+     - The specification and the plan disagreed on when the complete flag
+       is set.
+     - minor
+     - The last map bit, the last minislot and the complete flag load on
+       one edge.
+     - walk run
+   * - R10
+     - The complete flag was cleared only by rst_core_n, not by MBIST's
+       hold.
+     - moderate
+     - The flags are cleared by the interleaver's domain reset, which
+       MBIST's hold includes, and at list open.
+     - walk and mbist runs
+   * - R11
+     - Grant slots beyond the list's count could take part in the lookup.
+     - minor
+     - Every grant comparison is gated by the slot being below the count.
+     - walk run, band_random
+   * - R12
+     - Wording: shared words take two reads, the lookup compares lasts,
+       and the interface specification and section 2.3 still described
+       the old idle cycles.
+     - minor
+     - Corrected with the change.
+     - reading
+   * - R13
+     - The cost quoted for passing over pilot-only reads was about double:
+       one base per MAP word is enough.
+     - minor
+     - Corrected to 4,992 flops.
+     - reading

@@ -179,16 +179,18 @@ therefore fails the goal. Both address generators deliver the next data
 position in every cycle, whatever the run of pilots or excluded columns,
 because a single lost cycle per minislot already costs about 4%. The
 interleaver reads the entries of two minislots per map read and keeps up to
-16 words of them queued. A read whose minislots hold no cell in the symbol
-takes a cycle but adds no cell, so a run of n such reads leaves about n - N
-idle cycles, where N is the run that the cells queued in front of it cover. N
-is at least 11r - 6 reads when each read in front holds r cells (testbench band
-run and uncommitted variants of it). The geometry allows at most 128 reads
-per symbol (M = 256, K = 4). The queue is full behind 21 reads of one cell
-each (r = 1, N = 6), which leaves a run of at most 106 reads before the last
-read with a cell, so the longest idle run is 106 - 6 = 100 cycles per symbol,
-as the band run measures. Behind minislots of one cell each (r = 2, N = 16) a
-band of 220 minislots (110 reads) gives 93.
+16 words of them queued. In release 1.1 it read every word of a symbol's
+grants. A read whose minislots hold no cell in the symbol took a cycle but
+added no cell, so a run of n such reads left about n - N idle cycles, where N
+is the run that the cells queued in front of it cover. N is at least 11r - 6
+reads when each read in front holds r cells (testbench band run). The
+geometry allows at most 128 reads per symbol (M = 256, K = 4). The queue is
+full behind 21 reads of one cell each (r = 1, N = 6), which leaves a run of at
+most 106 reads before the last read with a cell, so the longest idle run was
+106 - 6 = 100 cycles per symbol, as the band run measured on release 1.1.
+From release 1.2 the walk passes over minislots without cells (section 2.4),
+and only reads of pilot-only minislots in a pilot symbol of their pattern keep
+this cost.
 
 At 25 kHz and 50 kHz subcarrier spacing the useful symbol period is 40 us and
 20 us, 4,600 and 2,300 clk_core cycles, so 100 idle cycles are 2.2% and 4.3%
@@ -197,13 +199,81 @@ eight cell cycles, so a symbol with idle cycles still ends within the 2,048
 cycles of a fully loaded one (8 x 256), 89% of the shorter period, and no cell
 misses its symbol. The idle cycles only break the one cell per cycle inside a
 symbol of the interface specification (section 4.3), and the integration
-notes give the band rule under which they cannot occur.
+notes give the rule under which they cannot occur.
 
 The pilot patterns and exclusion-band rules of the DOCSIS 3.1 Physical Layer
 Specification (CableLabs) could not be read here, so the design assumes none
 of them. It accepts every pilot pattern and exclusion mask that a profile
-entry can hold, sends every cell in order, and keeps one cell per cycle inside
-a symbol for every frame that meets the band rule.
+entry can hold and sends every cell in order.
+
+2.4 Minislot walk with a cell map
+---------------------------------
+
+From release 1.2 the interleaver walks only the minislots that hold data
+cells. A granted minislot holds a cell in some symbol of its frame exactly
+when its data cell count D is not 0 (interface specification, section 4.1).
+A minislot with D = 0 holds no cell in any symbol, and the walk passes over
+any run of them in no cycle, wherever the run lies in the symbol and across
+the symbol boundary.
+
+The loader reads the entry of every granted minislot of a frame, grant by
+grant and ascending, while it loads the frame, and it computes D for each.
+Grants are ascending and never overlap, but they may leave gaps and the first
+may start above minislot 0 (interface specification, section 2.2). The loader
+writes one bit per granted minislot, 1 for D > 0, at the minislot's own
+position in a cell map of 256 bits that belongs to the frame's grant list.
+With three grant lists there are three maps. Each map also keeps the last
+minislot whose bit is 1 and whether there is one. When the loader opens a list
+for a new frame, it clears that list's bits, last minislot and flags in the
+same cycle, so that gaps and the minislots above the frame's last grant read
+0. The bit of the frame's last granted minislot, the last minislot and the
+complete flag load on one clock edge, once the loader's read of that minislot
+(or the close marker of a frame cut short) has passed its entry stage. The
+complete flag is cleared when the interleaver releases the list and by the
+core domain reset, MBIST's hold included.
+
+The walk position is the next minislot not yet read, kept the same way in
+both walk modes. While the map of the frame being walked is complete, a
+priority encoder over the map, masked below the walk position, gives the
+first minislot m at or after it with its bit set. The read covers m and, when
+m is even and m + 1 lies in the same grant, m + 1 as well, so the position
+moves to m + 2 or m + 1. The grant that holds m is found by comparing m with
+the lasts of the list's valid grants, one cycle after the encoder, and gives
+the read's profile and lanes. The read that holds the map's last set minislot
+carries the symbol end, and the walk of the next symbol starts at minislot 0
+in the following cycle. A read is therefore issued only where a minislot
+holds cells in some symbol, and the end of a symbol costs no walk cycle. The
+running minislot base, which adds D over the minislots walked, is exact,
+because every minislot passed over has D = 0.
+
+Before its map is complete the walker reads every word of the frame's grants
+as release 1.1 did. That happens only while the frame still loads, ahead of
+its symbol 0, because a frame is sent only once it is loaded and its map is
+complete before its last cell is written. The walk then goes on in map mode
+from its position. A frame whose map has no set bit is walked as one end
+marker per symbol.
+
+One case keeps a cost. A minislot whose every non-excluded column is a pilot
+column of its pattern p has no cell in a symbol k with T_p[k] = 1, yet has
+D > 0 when some other symbol of the frame is not a pilot symbol of p. The
+walker still reads it in symbol k, since its D must enter the running base.
+A read costs a walk cycle without a cell only when neither of its minislots
+has a cell in the symbol, and a run of n such reads costs about n - N idle
+cycles inside the symbol as in release 1.1 (section 2.3). At the start of a
+symbol whose strobe comes while the previous symbol's cells still leave, the
+same run delays the symbol's first cell behind the previous symbol's last.
+Passing over these reads as well would need the frame base of every MAP word,
+13 bits for 128 words in each of three lists (4,992 flops), which with its
+write and read logic does not fit under the specification's ceiling of
+64,000 cells. The integration notes give the rule that remains for runs of
+such reads.
+
+The map adds 3 x 256 flops without reset, with their write, hold and clear
+logic, three last-minislot registers with their flags, the masked 256-bit
+priority encoder and 16 comparators, about 6,500 cells. The walker issues no
+MAP read for a minislot with D = 0, so the MAP SRAMs' read slots left to the
+loader and the table port only grow, and its peak of one read per cycle is
+that of release 1.1.
 
 3 Memories
 ==========

@@ -39,6 +39,10 @@ decided something is listed after the table.
    r11   300c65e  sign-off,   +1.01 / +1.01   +2.022    0.00      +0.095    93 tracks   0      55,476 synthesized, 68,189
                   release                                                   at global          decap cells; SIGNOFF PASS,
                   1.1                                                       route              release 1.1
+   r12   5781b7f  bench       --              --        --        --        --          --     release 1.2's walk run on
+                  (1.1 RTL)                                                                    release 1.1's RTL: fails,
+                                                                                               100 idle cycles, first cell
+                                                                                               126 cycles late
    ====  =======  ==========  ==============  ========  ========  ========  ==========  =====  ==========================
 
 RTL freeze
@@ -77,6 +81,8 @@ Records
   pin table, the grid fix east of the ACC, the clock entry buffers and the
   decap cells; the whole sign-off, the extra and density rules and the
   release run.
+- ``r12_walk_cases_on_1_1.rst``: the testbench cases of release 1.2's
+  minislot walk on release 1.1's RTL, the failures that the change answers.
 
 ``signoff.csv`` holds the main figures that the command's record check holds
 later runs to. It is written by the sign-off command's ``--record`` option,

@@ -39,9 +39,11 @@ What changed for integration is listed in the integration notes, section 9
 out that commit and running `make signoff` in an empty build folder.
 
 Commits after release 1.1 change documents, records, comments and the power
-report's generator (flow/power_report.py, which writes doc/power.rst) only;
-the design, the flow scripts and the checks are those of commit 300c65e
-(tag v1.1), and changes to them go in as a new release.
+report's generator (flow/power_report.py, which writes doc/power.rst), and
+add eco/, the patches of release 1.2 in progress (specification, section
+2.4), which make does not apply yet. The design, the flow scripts and the
+checks that make builds and runs are those of commit 300c65e (tag v1.1), and
+changes to them go in as a new release.
 
 ## Status
 
