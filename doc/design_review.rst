@@ -483,8 +483,10 @@ R13 came from that review.
      - The plan's loop held the grant lookup, about 45 gate levels and
        0.5 ns of setup slack at the slow corner.
      - moderate
-     - The loop holds only the mask, the encoder and the tests against the
-       valid grants' lasts; the grant lookup is one stage later.
+     - The loop holds only the mask, the encoder and the equality tests
+       against the valid grants' lasts; the grant lookup is outside it and
+       ends at the request register. Without wires the loop had 2.91 ns
+       and the lookup 2.86 ns of slack at the slow corner.
      - static timing of the synthesized walker; ECO sign-off slack
    * - R6
      - The plan's cell budget (3,100) was low by about 80%.

@@ -232,14 +232,16 @@ complete flag load on one clock edge, once the loader's read of that minislot
 complete flag is cleared when the interleaver releases the list and by the
 core domain reset, MBIST's hold included.
 
-The walk position is the next minislot not yet read, kept the same way in
-both walk modes. While the map of the frame being walked is complete, a
+The walk position is the next minislot not yet read, kept in one register
+for both walk modes. While the map of the frame being walked is complete, a
 priority encoder over the map, masked below the walk position, gives the
 first minislot m at or after it with its bit set. The read covers m and, when
 m is even and m + 1 lies in the same grant, m + 1 as well, so the position
 moves to m + 2 or m + 1. The grant that holds m is found by comparing m with
-the lasts of the list's valid grants, one cycle after the encoder, and gives
-the read's profile and lanes. The read that holds the map's last set minislot
+the lasts of the list's valid grants, and gives the read's profile and
+lanes. The position register's loop holds only the mask, the encoder and the
+equality tests against the lasts, and the profile selection ends at the
+request register. The read that holds the map's last set minislot
 carries the symbol end, and the walk of the next symbol starts at minislot 0
 in the following cycle. A read is therefore issued only where a minislot
 holds cells in some symbol, and the end of a symbol costs no walk cycle. The
