@@ -542,3 +542,12 @@ R13 came from that review.
      - minor
      - Corrected to 4,992 flops.
      - reading
+   * - L1
+     - The first ECO layout missed setup by 0.11 ns at the slow corner on
+       the walker's position loop. About 1.1 ns of the path was the list
+       select of the map, which fans out to 768 multiplexers.
+     - moderate
+     - The map of the walker's list is registered. The walker changes list
+       only at the end of a frame's walk and reads the map no earlier than
+       two cycles later, and the complete flag is delayed with the bits.
+     - walk run; ECO sign-off slack

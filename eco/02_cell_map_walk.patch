@@ -1,6 +1,7 @@
 Release 1.2 minislot walk: a cell map per grant list written by the loader (one bit per granted minislot,
 1 where D != 0), parallel grant lasts and profiles, and a walker that passes over minislots without cells by a
-masked priority encoder, with the model of the walk. Applied by make to a copy of the sources after the
+masked priority encoder, with the model of the walk. The map of the walker's list is registered, so that the
+list select stays out of the walker's position loop. Applied by make to a copy of the sources after the
 testbench patch.
 
 diff --git a/design.json b/design.json
@@ -427,10 +428,10 @@ index 8c9997a..1ccf067 100644
    // ------------------------------------------------------------------
 diff --git a/rtl/cell_map.sv b/rtl/cell_map.sv
 new file mode 100644
-index 0000000..9aadad5
+index 0000000..2760c0b
 --- /dev/null
 +++ b/rtl/cell_map.sv
-@@ -0,0 +1,99 @@
+@@ -0,0 +1,122 @@
 +// ------------------------------------------------------------------
 +// cell_map.sv  Minislots with data cells, per grant list
 +// ------------------------------------------------------------------
@@ -523,11 +524,34 @@ index 0000000..9aadad5
 +    end
 +  end
 +
-+  // Map of the walker's list
-+  assign read_bits     = bits_q[read_list];
-+  assign read_last     = last_q[read_list];
-+  assign read_any      = any_q[read_list];
-+  assign read_complete = complete_q[read_list];
++  // Map of the walker's list, one cycle behind its select
++  // The register keeps the list select out of the walker's position loop. The walker changes
++  // list only at the end of a frame's walk and reads the map no earlier than two cycles later,
++  // and the complete flag is delayed with the bits, so the walk never sees a stale map.
++  logic [255:0] walk_bits_q;
++  logic [7:0]   walk_last_q;
++  logic         walk_any_q;
++  logic         walk_complete_q;
++
++  always_ff @(posedge clk) begin
++    walk_bits_q <= bits_q[read_list];
++    walk_last_q <= last_q[read_list];
++  end
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      walk_any_q      <= 1'b0;
++      walk_complete_q <= 1'b0;
++    end else begin
++      walk_any_q      <= any_q[read_list];
++      walk_complete_q <= complete_q[read_list];
++    end
++  end
++
++  assign read_bits     = walk_bits_q;
++  assign read_last     = walk_last_q;
++  assign read_any      = walk_any_q;
++  assign read_complete = walk_complete_q;
 +
 +endmodule
 diff --git a/rtl/cell_path.sv b/rtl/cell_path.sv
