@@ -551,3 +551,15 @@ R13 came from that review.
        only at the end of a frame's walk and reads the map no earlier than
        two cycles later, and the complete flag is delayed with the bits.
      - walk run; ECO sign-off slack
+   * - L2
+     - The same layout missed setup by 0.22 ns from the walk position to
+       the request register: the grant lookup compared the found minislot
+       with 16 lasts after the priority encoder.
+     - moderate
+     - The grant is the first one from the position's grant on that holds
+       a set bit at or after the position: a masked OR over the map for the
+       position's grant, and a flag per grant, set by the loader with the
+       map bits, for the later ones. A comparison with the old lookup in a
+       scratch bench found no difference in the stalls, walk, random,
+       exclusion, short_grants and band runs.
+     - walk run; ECO sign-off slack
