@@ -751,7 +751,7 @@ index c46a66b..fb54209 100644
  
  endmodule
 diff --git a/rtl/interleaver.sv b/rtl/interleaver.sv
-index 51a53c1..a619c6f 100644
+index 51a53c1..d4ab8f6 100644
 --- a/rtl/interleaver.sv
 +++ b/rtl/interleaver.sv
 @@ -30,6 +30,14 @@ module interleaver #(
@@ -861,7 +861,7 @@ index 51a53c1..a619c6f 100644
  
    assign request_fire = request_valid_q & map_gnt;
    assign request_free = ~request_valid_q | request_fire;
-@@ -135,7 +214,55 @@ module interleaver #(
+@@ -135,7 +214,67 @@ module interleaver #(
    assign lane_low    = ~walk_minislot_q[0];
    assign lane_high   = walk_minislot_q[0] | ~grant_end | walk_last_q[0];
    assign symbol_end  = grant_end & ({1'b0, walk_grant_q} == 5'(grant_count - 5'd1));
@@ -894,11 +894,23 @@ index 51a53c1..a619c6f 100644
 +    end
 +  end
 +
-+  assign sparse_here_range  = {256{1'b1}} >> (8'd255 - sparse_here_last);
++  // Flat comparisons and OR trees, no carry chain, since this path ends at the request register
++  always_comb begin
++    for (int minislot = 0; minislot < 256; minislot++) begin
++      sparse_here_range[minislot] = (8'(minislot) <= sparse_here_last);
++    end
++  end
++
 +  assign sparse_here_found  = (sparse_ahead & sparse_here_range) != 256'd0;
 +  assign sparse_grant_cells = (sparse_grant_here & {16{sparse_here_found}})
 +                            | (sparse_grant_ahead & ~sparse_grant_here & cell_map_grant_any);
-+  assign sparse_grant_holds = sparse_grant_cells & (~sparse_grant_cells + 16'd1);
++
++  always_comb begin
++    sparse_grant_holds[0] = sparse_grant_cells[0];
++    for (int index = 1; index < 16; index++) begin
++      sparse_grant_holds[index] = sparse_grant_cells[index] & ~(|(sparse_grant_cells & ((16'd1 << index) - 16'd1)));
++    end
++  end
 +
 +  always_comb begin
 +    sparse_profile = '0;
@@ -918,7 +930,7 @@ index 51a53c1..a619c6f 100644
  
    // Next grant of the list, or grant 0 for a new symbol
    assign grant_list  = fetch_list_q;
-@@ -170,6 +297,14 @@ module interleaver #(
+@@ -170,6 +309,14 @@ module interleaver #(
            fetch_active_q <= 1'b0;
            fetch_list_q   <= (fetch_list_q == 2'd2) ? 2'd0 : fetch_list_q + 2'd1;
            fetch_frame_q  <= ~fetch_frame_q;
@@ -933,7 +945,7 @@ index 51a53c1..a619c6f 100644
          end else if (grant_end) begin
            walk_grant_q    <= grant_index;
            walk_first_q    <= symbol_end;
-@@ -196,12 +331,17 @@ module interleaver #(
+@@ -196,12 +343,17 @@ module interleaver #(
  
    always_ff @(posedge clk) begin
      if (item_load) begin
