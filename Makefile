@@ -20,7 +20,7 @@ include tools/equivalence.mk
 .PHONY: all ci model-check cases rom lint bench early check-floorplan check-sram-inputs check-views compare-views \
         update-views signoff own-checks clean macro-spacing peak-window power-windows power-mbist power-report
 
-all: place images check-floorplan check-scan gds images-final views
+all: place images check-floorplan check-scan gds images-final views eco-views
 
 # ------------------------------------------------------------------
 # Generated sources, regenerated and compared by CI
@@ -95,32 +95,35 @@ update-views: $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEW_LIB_FILES)
 
 # The own checks of the routed design; they run after the sign-off command,
 # whose current and voltage files the EM and IR check reads
-FINAL_NETLIST := $(RESULTS_DIR)/$(FINAL_STAGE).v
+FINAL_NETLIST  := $(RESULTS_DIR)/$(FINAL_STAGE).v
+FINAL_SCAN_DIR ?= $(BUILD_DIR)/scan_shift_final
 
 own-checks:
 	status=0; \
 	$(MAKE) check-clocks || status=1; \
 	$(MAKE) check-sram-inputs SRAM_CHECK_DEF=$(RESULTS_DIR)/$(FINAL_STAGE).def || status=1; \
 	$(MAKE) check-scan SCAN_DEF=$(RESULTS_DIR)/$(FINAL_STAGE).def || status=1; \
-	$(MAKE) scan-shift SCAN_DEF=$(RESULTS_DIR)/$(FINAL_STAGE).def SCAN_DIR=$(BUILD_DIR)/scan_shift_final || status=1; \
+	$(MAKE) scan-shift SCAN_DEF=$(RESULTS_DIR)/$(FINAL_STAGE).def SCAN_DIR=$(FINAL_SCAN_DIR) || status=1; \
 	$(MAKE) reset-xcheck GATE_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) mbist-netlist GATE_NETLIST=$(FINAL_NETLIST) || status=1; \
-	$(PYTHON) flow/check_em.py --ir $(BUILD_DIR)/signoff/cwmb/ir || status=1; \
+	$(PYTHON) flow/check_em.py --ir $(SIGNOFF_OUT)/ir || status=1; \
 	$(MAKE) check-views || status=1; \
 	$(MAKE) compare-views || status=1; \
 	exit $$status
 
+# Release 1.1's layout, then the functional ECO on it (release 1.2)
 signoff: gds views timing-final
 	status=0; \
 	signoff run $(CONFIG) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
 
-ci: model-check bench place check-floorplan check-scan check-sram-inputs equivalence early
+ci: model-check bench eco-bench place check-floorplan check-scan check-sram-inputs equivalence early
 
 # ------------------------------------------------------------------
 # Power, IR drop and EM report
@@ -160,3 +163,48 @@ power-report:
 clean:
 	rm -rf $(BUILD_DIR)/generated $(SYNTH_DIR) $(RESULTS_DIR) $(BUILD_DIR)/signoff $(SCAN_DIR) \
 	  $(RESET_XCHECK_DIR) $(MBIST_NETLIST_DIR) $(VIEWS_DIR) $(BUILD_DIR)/scan_shift_final
+
+# ------------------------------------------------------------------
+# Functional ECO: release 1.2 on release 1.1's routed database
+# ------------------------------------------------------------------
+
+# The patches in eco/ are applied to a copy of the sources, which is synthesized and joined to release 1.1's
+# routed database; the release's own sources and stages stay as they are
+ifneq ($(ECO_LAYOUT),1)
+include tools/eco.mk
+endif
+
+ECO_CONFIG := signoff/cwmb_eco.toml
+
+# Views, reports and own checks of the ECO layout: the release's rules, run on the ECO's folders
+ECO_LAYOUT_VARS = ECO_LAYOUT=1 RESULTS_DIR=$(ECO_DIR)/flow FINAL_STAGE=$(ECO_FINAL_STAGE) VIEWS_DIR=$(ECO_DIR)/views \
+                  SIGNOFF_OUT=$(BUILD_DIR)/signoff/cwmb_eco FINAL_SCAN_DIR=$(ECO_DIR)/scan_shift_final \
+                  SCAN_REPORT=$(ECO_DIR)/flow/scan_chains.rpt RESET_XCHECK_DIR=$(ECO_DIR)/reset_xcheck \
+                  MBIST_NETLIST_DIR=$(ECO_DIR)/mbist_netlist CONFIG=$(ECO_CONFIG)
+
+.PHONY: eco-views eco-own-checks eco-signoff eco-bench eco-peak-window update-eco-views
+eco-views: eco
+	$(MAKE) gds views timing-final $(ECO_LAYOUT_VARS)
+
+eco-own-checks:
+	$(MAKE) own-checks $(ECO_LAYOUT_VARS)
+
+eco-signoff: eco-views
+	status=0; \
+	signoff run $(ECO_CONFIG) || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
+	exit $$status
+
+# The patched testbench on the patched RTL
+eco-bench: $(ECO_SRC)/design.json
+	signoff run $(ECO_CONFIG) --only lock,design,bench
+
+# Peak switching window of the patched testbench's sustained run
+eco-peak-window: $(ECO_SRC)/design.json
+	DESIGN_JSON=$(ECO_SRC)/design.json THREADS=$(THREADS) $(PYTHON) tests/power/peak_window.py \
+	  --work $(ECO_DIR)/power/activity --report $(ECO_DIR)/power/peak_window.json
+
+# The ECO layout's abstract and timing models, which the ECO's sign-off holds to the built ones
+update-eco-views: eco-views
+	mkdir -p views/eco
+	cp $(ECO_DIR)/views/$(DESIGN_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(ECO_DIR)/views/$(DESIGN_NAME)_$(corner).lib) views/eco/

@@ -116,8 +116,35 @@ write them again before the next grant.
 5 MAC configuration
 ===================
 
-5.1 Band rule
--------------
+5.1 Runs of minislots without cells
+-----------------------------------
+
+From release 1.2 the MAC driver need not refuse any frame that the profile
+tables can hold. The interleaver reads only the MAP words of minislots that
+hold a data cell in some symbol of the frame (D > 0), so a run of granted
+minislots with loading 0 or 13 to 15, or with every column excluded, costs no
+cycle, wherever it lies (specification, section 2.4).
+
+One case still costs cycles, and the block serves it with the cells and their
+order unchanged. A minislot whose every non-excluded column is a pilot column
+of its pattern p holds no cell in a symbol k with T_p[k] = 1, but is still
+read there. A run of reads whose minislots are all of that kind, in a pilot
+symbol of their patterns, takes one cycle per read. Inside a symbol it leaves
+idle cycles as the table of section 5.2 gives, counting only reads of
+minislots with D > 0. At the start of a symbol whose strobe comes while the
+previous symbol's cells still leave, it delays the symbol's first cell behind
+the previous symbol's last cell. With M = 256 and K = 4, a symbol of 127 such
+reads and one read with cells, strobed back to back behind a symbol of
+one-cell reads, sent its first cell 126 cycles after its strobe (testbench
+walk run, case band_worst). Profiles that keep such minislots out of long runs
+avoid the cost.
+
+5.2 Band rule of release 1.1
+----------------------------
+
+Users of release 1.1 keep the band rule below. Release 1.1 reads every word
+of a symbol's grants.
+
 
 The interleaver walks the granted minislots of each symbol two at a time, one
 MAP read per cycle, and keeps the entries of up to 16 reads queued ahead of the

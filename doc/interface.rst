@@ -343,14 +343,16 @@ minislots that are not granted in the frame produce no cells. The interleaver
 reads the frame's grant list, which the loader writes, so minislots that no
 grant of the frame names are never read.
 
-While phy_cell_ready is high the cells of a symbol leave one per cycle,
-provided the frame meets the band rule of the integration notes (runs of
-granted minislots without cells). In a symbol that breaks it, phy_cell_valid
-falls between two cells of the symbol while the interleaver walks such a run,
-for about one cycle per two minislots of the run less the cells queued in front
-of it. The block's geometry allows at most 100 such cycles in one symbol
-(specification, section 2.3, and the band run of the testbench). The cells and
-their order are unchanged.
+While phy_cell_ready is high the cells of a symbol leave one per cycle. From
+release 1.2 the one exception is a run of reads whose minislots hold cells in
+other symbols of the frame but none in this one, because every non-excluded
+column is a pilot column of the minislot's pattern and the symbol is a pilot
+symbol of it. phy_cell_valid then falls between two cells of the symbol while
+the interleaver walks the run, for about one cycle per read of the run less
+the cells queued in front of it (integration notes, section 5.1). Release 1.1
+did the same for every run of reads without a cell in the symbol, under the
+band rule of the integration notes (section 5.2), with at most 100 such cycles
+in one symbol. The cells and their order are unchanged.
 
 4.4 Cell format
 ---------------
@@ -459,7 +461,11 @@ edge t, the first cell of that symbol is presented with phy_cell_valid = 1
 after edge t+5 (fixed latency 5), provided the previous symbol's cells have
 all left and ready was high. If the previous symbol's cells are still leaving,
 the new symbol's first cell follows its last cell with no idle cycle while
-ready is high.
+ready is high. From release 1.2 both hold unless the new symbol opens with a
+run of reads of the kind that section 4.3 excepts. The interleaver walks such
+a run only after the previous symbol's reads, so when the strobe comes soon
+after the previous symbol, the run delays the first cell by up to about one
+cycle per read.
 
 The block holds the symbol being sent and at most one pending strobe. A strobe
 sampled while one is already pending is dropped, and the strobe overrun

@@ -38,12 +38,13 @@ What changed for integration is listed in the integration notes, section 9
 ([runs/r09_release.rst](runs/r09_release.rst)). It is rebuilt by checking
 out that commit and running `make signoff` in an empty build folder.
 
-Commits after release 1.1 change documents, records, comments and the power
-report's generator (flow/power_report.py, which writes doc/power.rst), and
-add eco/, the patches of release 1.2 in progress (specification, section
-2.4), which make does not apply yet. The design, the flow scripts and the
-checks that make builds and runs are those of commit 300c65e (tag v1.1), and
-changes to them go in as a new release.
+Commits after release 1.1 leave its RTL, scripts and checks as they are, so
+that make still builds release 1.1's routed database exactly. They add
+release 1.2, a functional ECO on that database, in progress and not signed
+off: the patches in eco/ (specification, section 2.4), which make applies to
+a copy of the sources, and the ECO's own stages (`make eco`, tools/eco.mk,
+flow/eco_*), views and sign-off configuration (signoff/cwmb_eco.toml).
+`make signoff` signs off release 1.1's database and then the ECO.
 
 ## Status
 
