@@ -1,9 +1,9 @@
 Release 1.2 minislot walk: a cell map per grant list written by the loader (one bit per granted minislot,
 1 where D != 0, and one flag per grant), parallel grant lasts and profiles, and a walker that passes over
-minislots without cells by a masked priority encoder, with the model of the walk. The map of the walker's list
-is registered, so that the list select stays out of the walker's position loop, and the grant of a read is
-found from the position's grant and the grant flags, beside the encoder. Applied by make to a copy of the
-sources after the testbench patch.
+minislots without cells by a masked priority encoder, with the model of the walk. The map and the grant fields
+of the walker's list are registered, so that the list select stays out of the walker's paths, and the grant of
+a read is found from the position's grant and the grant flags, beside the encoder. Applied by make to a copy of
+the sources after the testbench patch.
 
 diff --git a/design.json b/design.json
 index 7576404..19f6e74 100644
@@ -751,7 +751,7 @@ index c46a66b..fb54209 100644
  
  endmodule
 diff --git a/rtl/interleaver.sv b/rtl/interleaver.sv
-index 51a53c1..d4ab8f6 100644
+index 51a53c1..66c793f 100644
 --- a/rtl/interleaver.sv
 +++ b/rtl/interleaver.sv
 @@ -30,6 +30,14 @@ module interleaver #(
@@ -861,7 +861,7 @@ index 51a53c1..d4ab8f6 100644
  
    assign request_fire = request_valid_q & map_gnt;
    assign request_free = ~request_valid_q | request_fire;
-@@ -135,7 +214,67 @@ module interleaver #(
+@@ -135,7 +214,86 @@ module interleaver #(
    assign lane_low    = ~walk_minislot_q[0];
    assign lane_high   = walk_minislot_q[0] | ~grant_end | walk_last_q[0];
    assign symbol_end  = grant_end & ({1'b0, walk_grant_q} == 5'(grant_count - 5'd1));
@@ -875,13 +875,32 @@ index 51a53c1..d4ab8f6 100644
 +  assign sparse_minislot = first_set(sparse_ahead);
 +  assign sparse_found    = cell_map_any & (walk_minislot_q <= cell_map_last);
 +
++  // Grant fields of the walker's list, one cycle behind its select like the cell map, so that the list
++  // select stays out of the lookup. The list changes only at the end of a frame's walk.
++  logic [127:0] sparse_lasts_q;
++  logic [47:0]  sparse_profiles_q;
++  logic [4:0]   sparse_count_q;
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      sparse_count_q <= '0;
++    end else begin
++      sparse_count_q <= grant_count;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    sparse_lasts_q    <= grant_lasts;
++    sparse_profiles_q <= grant_profiles;
++  end
++
 +  // Grants of the list, ascending. The grant that holds the found minislot is the first one from the position's
 +  // grant on with a set bit at or after the position, which is known without the found minislot.
 +  always_comb begin
 +    for (int index = 0; index < 16; index++) begin
-+      sparse_grant_valid[index] = (5'(index) < grant_count);
-+      sparse_grant_last[index]  = sparse_grant_valid[index] & (grant_lasts[8*index +: 8] == sparse_minislot);
-+      sparse_grant_ahead[index] = sparse_grant_valid[index] & (grant_lasts[8*index +: 8] >= walk_minislot_q);
++      sparse_grant_valid[index] = (5'(index) < sparse_count_q);
++      sparse_grant_last[index]  = sparse_grant_valid[index] & (sparse_lasts_q[8*index +: 8] == sparse_minislot);
++      sparse_grant_ahead[index] = sparse_grant_valid[index] & (sparse_lasts_q[8*index +: 8] >= walk_minislot_q);
 +    end
 +  end
 +
@@ -890,7 +909,7 @@ index 51a53c1..d4ab8f6 100644
 +  always_comb begin
 +    sparse_here_last = '0;
 +    for (int index = 0; index < 16; index++) begin
-+      sparse_here_last = sparse_here_last | (grant_lasts[8*index +: 8] & {8{sparse_grant_here[index]}});
++      sparse_here_last = sparse_here_last | (sparse_lasts_q[8*index +: 8] & {8{sparse_grant_here[index]}});
 +    end
 +  end
 +
@@ -915,7 +934,7 @@ index 51a53c1..d4ab8f6 100644
 +  always_comb begin
 +    sparse_profile = '0;
 +    for (int index = 0; index < 16; index++) begin
-+      sparse_profile = sparse_profile | (grant_profiles[3*index +: 3] & {3{sparse_grant_holds[index]}});
++      sparse_profile = sparse_profile | (sparse_profiles_q[3*index +: 3] & {3{sparse_grant_holds[index]}});
 +    end
 +  end
 +
@@ -930,7 +949,7 @@ index 51a53c1..d4ab8f6 100644
  
    // Next grant of the list, or grant 0 for a new symbol
    assign grant_list  = fetch_list_q;
-@@ -170,6 +309,14 @@ module interleaver #(
+@@ -170,6 +328,14 @@ module interleaver #(
            fetch_active_q <= 1'b0;
            fetch_list_q   <= (fetch_list_q == 2'd2) ? 2'd0 : fetch_list_q + 2'd1;
            fetch_frame_q  <= ~fetch_frame_q;
@@ -945,7 +964,7 @@ index 51a53c1..d4ab8f6 100644
          end else if (grant_end) begin
            walk_grant_q    <= grant_index;
            walk_first_q    <= symbol_end;
-@@ -196,12 +343,17 @@ module interleaver #(
+@@ -196,12 +362,17 @@ module interleaver #(
  
    always_ff @(posedge clk) begin
      if (item_load) begin

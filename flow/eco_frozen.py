@@ -106,8 +106,8 @@ def main():
         out.write("  # New registers\n")
         out.write("\n".join(quoted([pattern for pattern, _ in flop_patterns])) + "\n")
         if clock_buffers:
-            out.write("  # Clock buffers under existing tree nets, at the depth of the leaves beside them, where no leaf\n")
-            out.write("  # within 60 um had room for another sink under the fanout limit of 8\n")
+            out.write("  # Clock buffers of the new flops' own subtree, its tap on an upper clk_core net and the delay\n")
+            out.write("  # buffers that match its latency to the release's leaves\n")
             out.write(f'  "{buffer_pattern}",\n')
         out.write("]\n")
         for pattern, count in flop_patterns:
