@@ -553,13 +553,13 @@ R13 came from that review.
      - walk run; ECO sign-off slack
    * - L2
      - The same layout missed setup by 0.22 ns from the walk position to
-       the request register: the grant lookup compared the found minislot
-       with 16 lasts after the priority encoder.
+       the request register, through the grant lookup after the priority
+       encoder. A lookup beside the encoder, from the position's grant and
+       a flag per grant, took 11.7 ns of logic after the list select on
+       the next layout and 8.8 ns after the walk position on the one
+       after, and was dropped.
      - moderate
-     - The grant is the first one from the position's grant on that holds
-       a set bit at or after the position: a masked OR over the map for the
-       position's grant, and a flag per grant, set by the loader with the
-       map bits, for the later ones. A comparison with the old lookup in a
-       scratch bench found no difference in the stalls, walk, random,
-       exclusion, short_grants and band runs.
+     - The lookup after the encoder is kept, and the grant fields of the
+       walker's list are registered like its map, so that the list select
+       and its fanout leave the lookup's paths.
      - walk run; ECO sign-off slack

@@ -237,15 +237,13 @@ for both walk modes. While the map of the frame being walked is complete, a
 priority encoder over the map, masked below the walk position, gives the
 first minislot m at or after it with its bit set. The read covers m and, when
 m is even and m + 1 lies in the same grant, m + 1 as well, so the position
-moves to m + 2 or m + 1. The grant that holds m, which gives the read's profile, is the first
-grant from the position's own grant on that holds a set bit at or after the
-position. For the position's grant that is a masked OR over the map, and for
-the later grants a flag per grant, set by the loader with the map bits, so the
-grant is known beside the encoder and not after it. The lanes come from
-equality tests of m against the lasts of the list's valid grants. The
-position register's loop holds only the mask, the encoder and those tests,
-and the map of the walker's list is read from a register one cycle behind
-its list select. The read that holds the map's last set minislot
+moves to m + 2 or m + 1. The grant that holds m is the first valid grant of the list whose last
+minislot is at or above m, and gives the read's profile and lanes. The
+position register's loop holds only the mask, the encoder and the equality
+tests of m against the lasts, and the profile selection ends at the request
+register. The map and the grant fields of the walker's list are read from
+registers one cycle behind the list select, since the list changes only at
+the end of a frame's walk and is read no earlier than two cycles later. The read that holds the map's last set minislot
 carries the symbol end, and the walk of the next symbol starts at minislot 0
 in the following cycle. A read is therefore issued only where a minislot
 holds cells in some symbol, and the end of a symbol costs no walk cycle. The
@@ -276,7 +274,7 @@ such reads.
 
 The map adds 3 x 256 flops without reset, with their write, hold and clear
 logic, three last-minislot registers with their flags, the masked 256-bit
-priority encoder, 16 comparators and the grant flags, about 7,000 cells. The walker issues no
+priority encoder and 16 comparators, about 7,000 cells. The walker issues no
 MAP read for a minislot with D = 0, so the MAP SRAMs' read slots left to the
 loader and the table port only grow, and its peak of one read per cycle is
 that of release 1.1.

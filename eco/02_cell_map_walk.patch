@@ -1,9 +1,8 @@
 Release 1.2 minislot walk: a cell map per grant list written by the loader (one bit per granted minislot,
-1 where D != 0, and one flag per grant), parallel grant lasts and profiles, and a walker that passes over
-minislots without cells by a masked priority encoder, with the model of the walk. The map and the grant fields
-of the walker's list are registered, so that the list select stays out of the walker's paths, and the grant of
-a read is found from the position's grant and the grant flags, beside the encoder. Applied by make to a copy of
-the sources after the testbench patch.
+1 where D != 0), parallel grant lasts and profiles, and a walker that passes over minislots without cells by a
+masked priority encoder, with the model of the walk. The map and the grant fields of the walker's list are
+registered, so that the list select stays out of the walker's paths. Applied by make to a copy of the sources
+after the testbench patch.
 
 diff --git a/design.json b/design.json
 index 7576404..19f6e74 100644
@@ -333,10 +332,10 @@ index 64ba348..095516b 100644
      selftest_dispatch(failures)
      for text in failures[:20]:
 diff --git a/rtl/bit_loader.sv b/rtl/bit_loader.sv
-index 8c9997a..3325632 100644
+index 8c9997a..1ccf067 100644
 --- a/rtl/bit_loader.sv
 +++ b/rtl/bit_loader.sv
-@@ -39,6 +39,13 @@ module bit_loader #(
+@@ -39,6 +39,12 @@ module bit_loader #(
    output logic [7:0]   grant_last,
    output logic [2:0]   grant_profile,
  
@@ -344,13 +343,12 @@ index 8c9997a..3325632 100644
 +  output logic [1:0]   cell_map_list,
 +  output logic [7:0]   cell_map_minislot,
 +  output logic         cell_map_bit,
-+  output logic         cell_map_grant_end,
 +  output logic         cell_map_close,
 +
    input  logic         release_valid,
    input  logic [1:0]   release_list,
    input  logic         release_frame,
-@@ -280,6 +287,7 @@ module bit_loader #(
+@@ -280,6 +286,7 @@ module bit_loader #(
    logic [2:0]  pipe_valid_q;
    logic [2:0]  pipe_read_q;
    logic [2:0]  pipe_half_q;
@@ -358,7 +356,7 @@ index 8c9997a..3325632 100644
    logic [2:0]  pipe_grant_end_q;
    logic [2:0]  pipe_close_q;
    logic        entry_valid_q;
-@@ -289,6 +297,8 @@ module bit_loader #(
+@@ -289,6 +296,8 @@ module bit_loader #(
    logic [5:0]  entry_cells_q;
    logic        entry_grant_end_q;
    logic        entry_close_q;
@@ -367,7 +365,7 @@ index 8c9997a..3325632 100644
    logic [3:0]  loading;
    logic [8:0]  data_cells;
    /* verilator lint_off UNUSEDSIGNAL */
-@@ -299,6 +309,9 @@ module bit_loader #(
+@@ -299,6 +308,9 @@ module bit_loader #(
    logic [8:0]  item_cells_q;
    logic        item_grant_end_q;
    logic        item_close_q;
@@ -377,7 +375,7 @@ index 8c9997a..3325632 100644
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -317,17 +330,24 @@ module bit_loader #(
+@@ -317,17 +329,24 @@ module bit_loader #(
      pipe_half_q      <= {pipe_half_q[1:0], request_half_q};
      pipe_grant_end_q <= {pipe_grant_end_q[1:0], request_grant_end_q};
      pipe_close_q     <= {pipe_close_q[1:0], request_close_q};
@@ -402,7 +400,7 @@ index 8c9997a..3325632 100644
    end
  
    // Markers read nothing and carry an empty entry
-@@ -351,6 +371,26 @@ module bit_loader #(
+@@ -351,6 +370,25 @@ module bit_loader #(
      .column_base     (column_base)
    );
  
@@ -422,8 +420,7 @@ index 8c9997a..3325632 100644
 +  assign cell_map_write    = item_valid_q & item_read_q;
 +  assign cell_map_list     = cell_map_list_q;
 +  assign cell_map_minislot = item_minislot_q;
-+  assign cell_map_bit       = (item_cells_q != 9'd0);
-+  assign cell_map_grant_end = item_grant_end_q;
++  assign cell_map_bit      = (item_cells_q != 9'd0);
 +  assign cell_map_close    = item_valid_q & item_close_q;
 +
    // ------------------------------------------------------------------
@@ -431,10 +428,10 @@ index 8c9997a..3325632 100644
    // ------------------------------------------------------------------
 diff --git a/rtl/cell_map.sv b/rtl/cell_map.sv
 new file mode 100644
-index 0000000..0c3cee2
+index 0000000..2760c0b
 --- /dev/null
 +++ b/rtl/cell_map.sv
-@@ -0,0 +1,157 @@
+@@ -0,0 +1,122 @@
 +// ------------------------------------------------------------------
 +// cell_map.sv  Minislots with data cells, per grant list
 +// ------------------------------------------------------------------
@@ -451,7 +448,6 @@ index 0000000..0c3cee2
 +  input  logic [1:0]   write_list,
 +  input  logic [7:0]   write_minislot,
 +  input  logic         write_bit,
-+  input  logic         write_grant_end,
 +  input  logic         close,
 +
 +  input  logic         release_valid,
@@ -461,7 +457,6 @@ index 0000000..0c3cee2
 +  output logic [255:0] read_bits,
 +  output logic [7:0]   read_last,
 +  output logic         read_any,
-+  output logic [15:0]  read_grant_any,
 +  output logic         read_complete
 +);
 +
@@ -471,8 +466,6 @@ index 0000000..0c3cee2
 +  logic [255:0] bits_q [LISTS];
 +  logic [7:0]   last_q [LISTS];
 +  logic [2:0]   any_q;
-+  logic [15:0]  grant_any_q [LISTS];
-+  logic [3:0]   write_grant_q;
 +  logic [2:0]   complete_q;
 +  logic [2:0]   open;
 +  logic [2:0]   list_write;
@@ -531,33 +524,6 @@ index 0000000..0c3cee2
 +    end
 +  end
 +
-+  // Grants with a set bit: the writes come grant by grant, in order, so a count of grant ends numbers them
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      write_grant_q <= '0;
-+    end else if (close) begin
-+      write_grant_q <= '0;
-+    end else if (write && write_grant_end) begin
-+      write_grant_q <= write_grant_q + 4'd1;
-+    end
-+  end
-+
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      for (int list = 0; list < LISTS; list++) begin
-+        grant_any_q[list] <= '0;
-+      end
-+    end else begin
-+      for (int list = 0; list < LISTS; list++) begin
-+        if (list_write[list] && write_bit) begin
-+          grant_any_q[list][write_grant_q] <= 1'b1;
-+        end else if (open[list]) begin
-+          grant_any_q[list] <= '0;
-+        end
-+      end
-+    end
-+  end
-+
 +  // Map of the walker's list, one cycle behind its select
 +  // The register keeps the list select out of the walker's position loop. The walker changes
 +  // list only at the end of a frame's walk and reads the map no earlier than two cycles later,
@@ -565,7 +531,6 @@ index 0000000..0c3cee2
 +  logic [255:0] walk_bits_q;
 +  logic [7:0]   walk_last_q;
 +  logic         walk_any_q;
-+  logic [15:0]  walk_grant_any_q;
 +  logic         walk_complete_q;
 +
 +  always_ff @(posedge clk) begin
@@ -575,28 +540,25 @@ index 0000000..0c3cee2
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
-+      walk_any_q       <= 1'b0;
-+      walk_grant_any_q <= '0;
-+      walk_complete_q  <= 1'b0;
++      walk_any_q      <= 1'b0;
++      walk_complete_q <= 1'b0;
 +    end else begin
-+      walk_any_q       <= any_q[read_list];
-+      walk_grant_any_q <= grant_any_q[read_list];
-+      walk_complete_q  <= complete_q[read_list];
++      walk_any_q      <= any_q[read_list];
++      walk_complete_q <= complete_q[read_list];
 +    end
 +  end
 +
 +  assign read_bits     = walk_bits_q;
 +  assign read_last     = walk_last_q;
-+  assign read_any       = walk_any_q;
-+  assign read_grant_any = walk_grant_any_q;
++  assign read_any      = walk_any_q;
 +  assign read_complete = walk_complete_q;
 +
 +endmodule
 diff --git a/rtl/cell_path.sv b/rtl/cell_path.sv
-index 37fe70b..4937588 100644
+index 37fe70b..968abc5 100644
 --- a/rtl/cell_path.sv
 +++ b/rtl/cell_path.sv
-@@ -76,6 +76,19 @@ module cell_path (
+@@ -76,6 +76,17 @@ module cell_path (
    logic [7:0]   grant_read_last;
    logic [2:0]   grant_read_profile;
    logic [4:0]   grant_read_count;
@@ -606,17 +568,15 @@ index 37fe70b..4937588 100644
 +  logic [1:0]   cell_map_list;
 +  logic [7:0]   cell_map_minislot;
 +  logic         cell_map_bit;
-+  logic         cell_map_grant_end;
 +  logic         cell_map_close;
 +  logic [255:0] cell_map_bits;
 +  logic [7:0]   cell_map_last;
 +  logic         cell_map_any;
-+  logic [15:0]  cell_map_grant_any;
 +  logic         cell_map_complete;
    logic         release_valid;
    logic [1:0]   release_list;
    logic         release_frame;
-@@ -124,6 +137,12 @@ module cell_path (
+@@ -124,6 +135,11 @@ module cell_path (
      .grant_start        (grant_write_start),
      .grant_last         (grant_write_last),
      .grant_profile      (grant_write_profile),
@@ -624,12 +584,11 @@ index 37fe70b..4937588 100644
 +    .cell_map_list      (cell_map_list),
 +    .cell_map_minislot  (cell_map_minislot),
 +    .cell_map_bit       (cell_map_bit),
-+    .cell_map_grant_end (cell_map_grant_end),
 +    .cell_map_close     (cell_map_close),
      .release_valid      (release_valid),
      .release_list       (release_list),
      .release_frame      (release_frame),
-@@ -152,11 +171,35 @@ module cell_path (
+@@ -152,11 +168,33 @@ module cell_path (
      .read_last     (grant_read_last),
      .read_profile  (grant_read_profile),
      .read_count    (grant_read_count),
@@ -646,26 +605,24 @@ index 37fe70b..4937588 100644
 +    .grant_write    (grant_write),
 +    .grant_list     (grant_write_list),
 +    .grant_index    (grant_write_index),
-+    .write           (cell_map_write),
-+    .write_list      (cell_map_list),
-+    .write_minislot  (cell_map_minislot),
-+    .write_bit       (cell_map_bit),
-+    .write_grant_end (cell_map_grant_end),
-+    .close           (cell_map_close),
-+    .release_valid   (release_valid),
-+    .release_list    (release_list),
-+    .read_list       (grant_read_list),
-+    .read_bits       (cell_map_bits),
-+    .read_last       (cell_map_last),
-+    .read_any        (cell_map_any),
-+    .read_grant_any  (cell_map_grant_any),
-+    .read_complete   (cell_map_complete)
++    .write          (cell_map_write),
++    .write_list     (cell_map_list),
++    .write_minislot (cell_map_minislot),
++    .write_bit      (cell_map_bit),
++    .close          (cell_map_close),
++    .release_valid  (release_valid),
++    .release_list   (release_list),
++    .read_list      (grant_read_list),
++    .read_bits      (cell_map_bits),
++    .read_last      (cell_map_last),
++    .read_any       (cell_map_any),
++    .read_complete  (cell_map_complete)
 +  );
 +
    interleaver u_interleaver (
      .clk                (clk_core),
      .rst_n              (rst_core_func_n),
-@@ -177,6 +220,13 @@ module cell_path (
+@@ -177,6 +215,12 @@ module cell_path (
      .grant_last         (grant_read_last),
      .grant_profile      (grant_read_profile),
      .grant_count        (grant_read_count),
@@ -674,7 +631,6 @@ index 37fe70b..4937588 100644
 +    .cell_map_bits      (cell_map_bits),
 +    .cell_map_last      (cell_map_last),
 +    .cell_map_any       (cell_map_any),
-+    .cell_map_grant_any (cell_map_grant_any),
 +    .cell_map_complete  (cell_map_complete),
      .release_valid      (release_valid),
      .release_list       (release_list),
@@ -751,10 +707,10 @@ index c46a66b..fb54209 100644
  
  endmodule
 diff --git a/rtl/interleaver.sv b/rtl/interleaver.sv
-index 51a53c1..66c793f 100644
+index 51a53c1..1198ea1 100644
 --- a/rtl/interleaver.sv
 +++ b/rtl/interleaver.sv
-@@ -30,6 +30,14 @@ module interleaver #(
+@@ -30,6 +30,13 @@ module interleaver #(
    input  logic [7:0]   grant_last,
    input  logic [2:0]   grant_profile,
    input  logic [4:0]   grant_count,
@@ -764,12 +720,11 @@ index 51a53c1..66c793f 100644
 +  input  logic [255:0] cell_map_bits,
 +  input  logic [7:0]   cell_map_last,
 +  input  logic         cell_map_any,
-+  input  logic [15:0]  cell_map_grant_any,
 +  input  logic         cell_map_complete,
  
    output logic         release_valid,
    output logic [1:0]   release_list,
-@@ -72,6 +80,53 @@ module interleaver #(
+@@ -72,6 +79,53 @@ module interleaver #(
      return {1'b0, level_4[0]} + {1'b0, level_4[1]};
    endfunction
  
@@ -823,7 +778,7 @@ index 51a53c1..66c793f 100644
    logic [5:0] symbols_q;
    logic [4:0] last_symbol;
  
-@@ -92,6 +147,9 @@ module interleaver #(
+@@ -92,6 +146,9 @@ module interleaver #(
  
    // A frame is walked once its grant list is complete, while it still loads.
    // One MAP word holds minislots 2w and 2w+1, so each read covers both that lie in the grant.
@@ -833,7 +788,7 @@ index 51a53c1..66c793f 100644
  
    logic [1:0]   fetch_ready_q;
    logic         fetch_active_q;
-@@ -124,6 +182,27 @@ module interleaver #(
+@@ -124,6 +181,22 @@ module interleaver #(
    logic         lane_high;
    logic         symbol_end;
    logic         frame_end;
@@ -845,12 +800,7 @@ index 51a53c1..66c793f 100644
 +  logic         sparse_found;
 +  logic [15:0]  sparse_grant_valid;
 +  logic [15:0]  sparse_grant_last;
-+  logic [15:0]  sparse_grant_ahead;
-+  logic [15:0]  sparse_grant_here;
-+  logic [7:0]   sparse_here_last;
-+  logic [255:0] sparse_here_range;
-+  logic         sparse_here_found;
-+  logic [15:0]  sparse_grant_cells;
++  logic [15:0]  sparse_grant_reached;
 +  logic [15:0]  sparse_grant_holds;
 +  logic         sparse_split;
 +  logic [2:0]   sparse_profile;
@@ -861,7 +811,7 @@ index 51a53c1..66c793f 100644
  
    assign request_fire = request_valid_q & map_gnt;
    assign request_free = ~request_valid_q | request_fire;
-@@ -135,7 +214,86 @@ module interleaver #(
+@@ -135,7 +208,60 @@ module interleaver #(
    assign lane_low    = ~walk_minislot_q[0];
    assign lane_high   = walk_minislot_q[0] | ~grant_end | walk_last_q[0];
    assign symbol_end  = grant_end & ({1'b0, walk_grant_q} == 5'(grant_count - 5'd1));
@@ -894,42 +844,16 @@ index 51a53c1..66c793f 100644
 +    sparse_profiles_q <= grant_profiles;
 +  end
 +
-+  // Grants of the list, ascending. The grant that holds the found minislot is the first one from the position's
-+  // grant on with a set bit at or after the position, which is known without the found minislot.
++  // Grants of the list, ascending: the first whose last is at or above the minislot holds it
 +  always_comb begin
 +    for (int index = 0; index < 16; index++) begin
-+      sparse_grant_valid[index] = (5'(index) < sparse_count_q);
-+      sparse_grant_last[index]  = sparse_grant_valid[index] & (sparse_lasts_q[8*index +: 8] == sparse_minislot);
-+      sparse_grant_ahead[index] = sparse_grant_valid[index] & (sparse_lasts_q[8*index +: 8] >= walk_minislot_q);
++      sparse_grant_valid[index]   = (5'(index) < sparse_count_q);
++      sparse_grant_last[index]    = sparse_grant_valid[index] & (sparse_lasts_q[8*index +: 8] == sparse_minislot);
++      sparse_grant_reached[index] = sparse_grant_valid[index] & (sparse_lasts_q[8*index +: 8] >= sparse_minislot);
 +    end
 +  end
 +
-+  assign sparse_grant_here = sparse_grant_ahead & ~{sparse_grant_ahead[14:0], 1'b0};
-+
-+  always_comb begin
-+    sparse_here_last = '0;
-+    for (int index = 0; index < 16; index++) begin
-+      sparse_here_last = sparse_here_last | (sparse_lasts_q[8*index +: 8] & {8{sparse_grant_here[index]}});
-+    end
-+  end
-+
-+  // Flat comparisons and OR trees, no carry chain, since this path ends at the request register
-+  always_comb begin
-+    for (int minislot = 0; minislot < 256; minislot++) begin
-+      sparse_here_range[minislot] = (8'(minislot) <= sparse_here_last);
-+    end
-+  end
-+
-+  assign sparse_here_found  = (sparse_ahead & sparse_here_range) != 256'd0;
-+  assign sparse_grant_cells = (sparse_grant_here & {16{sparse_here_found}})
-+                            | (sparse_grant_ahead & ~sparse_grant_here & cell_map_grant_any);
-+
-+  always_comb begin
-+    sparse_grant_holds[0] = sparse_grant_cells[0];
-+    for (int index = 1; index < 16; index++) begin
-+      sparse_grant_holds[index] = sparse_grant_cells[index] & ~(|(sparse_grant_cells & ((16'd1 << index) - 16'd1)));
-+    end
-+  end
++  assign sparse_grant_holds = sparse_grant_reached & ~{sparse_grant_reached[14:0], 1'b0};
 +
 +  always_comb begin
 +    sparse_profile = '0;
@@ -949,7 +873,7 @@ index 51a53c1..66c793f 100644
  
    // Next grant of the list, or grant 0 for a new symbol
    assign grant_list  = fetch_list_q;
-@@ -170,6 +328,14 @@ module interleaver #(
+@@ -170,6 +296,14 @@ module interleaver #(
            fetch_active_q <= 1'b0;
            fetch_list_q   <= (fetch_list_q == 2'd2) ? 2'd0 : fetch_list_q + 2'd1;
            fetch_frame_q  <= ~fetch_frame_q;
@@ -964,7 +888,7 @@ index 51a53c1..66c793f 100644
          end else if (grant_end) begin
            walk_grant_q    <= grant_index;
            walk_first_q    <= symbol_end;
-@@ -196,12 +362,17 @@ module interleaver #(
+@@ -196,12 +330,17 @@ module interleaver #(
  
    always_ff @(posedge clk) begin
      if (item_load) begin
