@@ -116,34 +116,12 @@ write them again before the next grant.
 5 MAC configuration
 ===================
 
-5.1 Runs of minislots without cells
------------------------------------
+5.1 Band rule
+-------------
 
-From release 1.2 the MAC driver need not refuse any frame that the profile
-tables can hold. The interleaver reads only the MAP words of minislots that
-hold a data cell in some symbol of the frame (D > 0), so a run of granted
-minislots with loading 0 or 13 to 15, or with every column excluded, costs no
-cycle, wherever it lies (specification, section 2.4).
 
-One case still costs cycles, and the block serves it with the cells and their
-order unchanged. A minislot whose every non-excluded column is a pilot column
-of its pattern p holds no cell in a symbol k with T_p[k] = 1, but is still
-read there. A run of reads whose minislots are all of that kind, in a pilot
-symbol of their patterns, takes one cycle per read. Inside a symbol it leaves
-idle cycles as the table of section 5.2 gives, counting only reads of
-minislots with D > 0. At the start of a symbol whose strobe comes while the
-previous symbol's cells still leave, it delays the symbol's first cell behind
-the previous symbol's last cell. With M = 256 and K = 4, a symbol of 127 such
-reads and one read with cells, strobed back to back behind a symbol of
-one-cell reads, sent its first cell 126 cycles after its strobe (testbench
-walk run, case band_worst). Profiles that keep such minislots out of long runs
-avoid the cost.
-
-5.2 Band rule of release 1.1
-----------------------------
-
-Users of release 1.1 keep the band rule below. Release 1.1 reads every word
-of a symbol's grants.
+The band rule below holds for release 1.1, the signed-off release, which
+reads every word of a symbol's grants.
 
 
 The interleaver walks the granted minislots of each symbol two at a time, one
@@ -205,6 +183,31 @@ that breaks the rule still sends every cell of a symbol in order, with at most
 100 idle cycles inside one symbol (specification, section 2.3), but a run that
 opens a symbol can then also delay the symbol's first cell past the fixed
 strobe latency when the strobes come back to back.
+
+5.2 Runs of minislots without cells in release 1.2
+--------------------------------------------------
+
+Release 1.2, a functional ECO on release 1.1 that is not signed off yet
+(README), withdraws the rule for most frames. With it the MAC driver need not
+refuse a frame for runs of minislots without data cells. Its interleaver
+reads only the MAP words of minislots that hold a data cell in some symbol of
+the frame (D > 0), so a run of granted minislots with loading 0 or 13 to 15,
+or with every column excluded, costs no cycle, wherever it lies
+(specification, section 2.4).
+
+One case still costs cycles, and the block serves it with the cells and their
+order unchanged. A minislot whose every non-excluded column is a pilot column
+of its pattern p holds no cell in a symbol k with T_p[k] = 1, but is still
+read there. A run of reads whose minislots are all of that kind, in a pilot
+symbol of their patterns, takes one cycle per read. Inside a symbol it leaves
+idle cycles as the table of section 5.1 gives, counting only reads of
+minislots with D > 0. At the start of a symbol whose strobe comes while the
+previous symbol's cells still leave, it delays the symbol's first cell behind
+the previous symbol's last cell. With M = 256 and K = 4, a symbol of 127 such
+reads and one read with cells, strobed back to back behind a symbol of
+one-cell reads, sent its first cell 126 cycles after its strobe (testbench
+walk run, case band_worst). Profiles that keep such minislots out of long runs
+avoid the cost.
 
 6 Pin positions
 ===============
@@ -373,6 +376,11 @@ low in release 1.0, and the clk_mac port wire, which the entry buffer now
 drives, the rest. A model that reads less slack only costs
 the chip margin, so the chip needs no margin of its own for the models.
 
+The views of release 1.2's ECO layout are built the same way by ``make
+eco-views`` into build/eco/views, and its LEF abstract and Liberty models are
+kept under views/eco. They belong to a layout that is not signed off
+(README) and are not for integration yet.
+
 The SDC views hold each mode's constraints as the timer resolved them at the
 slow corner, with every budget referred to the register clock pin nearest the
 mean arrival. They name no file and stand alone.
@@ -404,4 +412,26 @@ following changes apply, and nothing else at the boundary changed.
                        marker lies between two SRAMs in the chip's deck run
    Activ density       decap cells take the block to 35.45% global Activ,
                        so the block needs no Activ fill from the chip
+   ==================  ======================================================
+
+10 Release 1.2 in progress
+==========================
+
+Release 1.2 is a functional ECO on release 1.1's routed database and is not
+made yet (README). For chip integration it changes the following items, and
+nothing else at the boundary.
+
+.. table:: Changes from release 1.1 to release 1.2
+
+   ==================  ======================================================
+   Item                Change
+   ==================  ======================================================
+   Pins and taps       none (section 6), checked on the ECO layout's LEF
+   Outline, layers     none
+   Band rule           withdrawn for minislots without data cells; a
+                       narrower rule remains for runs of pilot-only reads
+                       (section 5.2)
+   Table format,       none
+   packets
+   Views               views/eco, rebuilt from the ECO layout
    ==================  ======================================================

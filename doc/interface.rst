@@ -349,9 +349,9 @@ other symbols of the frame but none in this one, because every non-excluded
 column is a pilot column of the minislot's pattern and the symbol is a pilot
 symbol of it. phy_cell_valid then falls between two cells of the symbol while
 the interleaver walks the run, for about one cycle per read of the run less
-the cells queued in front of it (integration notes, section 5.1). Release 1.1
+the cells queued in front of it (integration notes, section 5.2). Release 1.1
 did the same for every run of reads without a cell in the symbol, under the
-band rule of the integration notes (section 5.2), with at most 100 such cycles
+band rule of the integration notes (section 5.1), with at most 100 such cycles
 in one symbol. The cells and their order are unchanged.
 
 4.4 Cell format

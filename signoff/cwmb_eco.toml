@@ -191,8 +191,12 @@ except = [
   "u_cell_path.u_bit_loader.item_read_q$_DFF_P_", "u_cell_path.u_bit_loader.pipe_word_q*$_DFF_P_",
   "u_cell_path.u_cell_map.any_q*$_DFFE_PP0P_", "u_cell_path.u_cell_map.bits_q*$_DFFE_PP_",
   "u_cell_path.u_cell_map.complete_q*$_DFFE_PP0P_", "u_cell_path.u_cell_map.last_q*$_DFFE_PP0P_",
-  # Clock buffers under existing tree nets, at the depth of the leaves beside them, where no leaf
-  # within 60 um had room for another sink under the fanout limit of 8
+  "u_cell_path.u_cell_map.walk_any_q$_DFF_PP0_", "u_cell_path.u_cell_map.walk_bits_q*$_DFF_P_",
+  "u_cell_path.u_cell_map.walk_complete_q$_DFF_PP0_", "u_cell_path.u_cell_map.walk_last_q*$_DFF_P_",
+  "u_cell_path.u_interleaver.sparse_count_q*$_DFF_PP0_", "u_cell_path.u_interleaver.sparse_lasts_q*$_DFF_P_",
+  "u_cell_path.u_interleaver.sparse_profiles_q*$_DFF_P_",
+  # Clock buffers of the new flops' own subtree, its tap on an upper clk_core net and the delay
+  # buffers that match its latency to the release's leaves
   "eco_clock_buffer_*",
 ]
 

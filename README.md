@@ -32,19 +32,26 @@ output holds no marker between two SRAMs, the grid holds the supply EM east
 of the ACC to the level of the rest of the core, an entry buffer drives each
 clock tree, and decap cells bring the global Activ density over the kit's 35%.
 What changed for integration is listed in the integration notes, section 9
-([runs/r11_release_1_1.rst](runs/r11_release_1_1.rst)).
+([runs/r11_release_1_1.rst](runs/r11_release_1_1.rst)). It is rebuilt by
+checking out commit 300c65e and running `make signoff` in an empty build
+folder.
 
-**Release 1.0** is commit 789aec6 (tag v1.0), signed off by run r09
-([runs/r09_release.rst](runs/r09_release.rst)). It is rebuilt by checking
-out that commit and running `make signoff` in an empty build folder.
+**Release 1.0** is commit 789aec6, signed off by run r09
+([runs/r09_release.rst](runs/r09_release.rst)), and is rebuilt the same way
+from its own commit. A clone holds no tags; `git tag v1.0 789aec6` and `git
+tag v1.1 300c65e` name the two releases locally.
 
-Commits after release 1.1 leave its RTL, scripts and checks as they are, so
-that make still builds release 1.1's routed database exactly. They add
-release 1.2, a functional ECO on that database, in progress and not signed
-off: the patches in eco/ (specification, section 2.4), which make applies to
-a copy of the sources, and the ECO's own stages (`make eco`, tools/eco.mk,
-flow/eco_*), views and sign-off configuration (signoff/cwmb_eco.toml).
-`make signoff` signs off release 1.1's database and then the ECO.
+**Release 1.2 is not made.** It is a functional ECO on release 1.1's routed
+database that removes the band rule for minislots without data cells
+(specification, section 2.4): the patches in eco/, which make applies to a
+copy of the sources, the ECO's own stages (`make eco`, tools/eco.mk,
+flow/eco_*), its views under views/eco and its sign-off configuration
+(signoff/cwmb_eco.toml). Its latest layout is not signed off (run r14): the
+walker's new logic misses setup at the slow corner, and the walk run still
+fails where symbols open with pilot-only reads. Commits after release 1.1
+leave release 1.1's RTL, scripts and checks as they are, so that make still
+builds its routed database exactly, and `make signoff` signs off that
+database and then the ECO.
 
 ## Status
 
