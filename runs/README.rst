@@ -43,6 +43,12 @@ decided something is listed after the table.
                   (1.1 RTL)                                                                    release 1.1's RTL: fails,
                                                                                                100 idle cycles, first cell
                                                                                                126 cycles late
+   r13   various  ECO         --              --        --        --        --          --     development layouts of the
+                  layouts                                                                      release 1.2 ECO, setup
+                                                                                               from -4.10 to +0.043 ns
+   r14   8df8032  ECO,        -1.36 / -1.36   --        -23.74    > 0       --          see    1,282 flops and 7,788
+                  sign-off                                                            record gates added, 1,105 cells
+                                                                                               removed; not signed off
    ====  =======  ==========  ==============  ========  ========  ========  ==========  =====  ==========================
 
 RTL freeze
@@ -83,6 +89,10 @@ Records
   release run.
 - ``r12_walk_cases_on_1_1.rst``: the testbench cases of release 1.2's
   minislot walk on release 1.1's RTL, the failures that the change answers.
+- ``r13_eco_development.rst``: the ECO's development layouts, the clock
+  subtree and the changes of the walker's timing.
+- ``r14_eco_signoff.rst``: sign-off of the ECO layout, with the own checks;
+  not signed off.
 
 ``signoff.csv`` holds the main figures that the command's record check holds
 later runs to. It is written by the sign-off command's ``--record`` option,

@@ -70,6 +70,31 @@ costs the chip margin. The DOCSIS 3.1 Physical Layer Specification's pilot
 patterns and exclusion-band rules could not be read here, so the block's own
 rules stand in for them (specification, section 2.3).
 
+Release 1.2, the ECO that removes the band rule for minislots without data
+cells, is **not signed off** (run r14). On its RTL the walk run shows no idle
+cycle inside any symbol where release 1.1 had 100, and every first cell at the
+fixed latency, except where a symbol opens with reads of pilot-only minislots
+(first cells up to 126 cycles late), which the walk must still read. Its
+layout misses setup by 1.36 ns at the slow corner on the walker's paths,
+because the repair rounds on the routed layout do not converge; equiv leaves
+19 register bits of the loader undecided; and the own clock check finds
+tapered trunk segments. The ECO's pins, frozen layout, power, IR, EM, scan,
+reset, MBIST and views checks pass.
+
+| Release 1.2 target (ECO) | Limit | Measured | Run | State |
+|---|---|---|---|---|
+| Idle cycles inside a symbol | none | 0 in every case of the walk run (release 1.1's RTL: 100) | r12, r14 | met |
+| Strobe to first cell | <= 8 cycles | 5 in band_strict and band_random; up to 126 where symbols open with pilot-only reads | r14 | open |
+| Frozen layout | pins, order, outline, ports, placement, clock tree kept | 7 of 7; 1,105 cells removed, 1,282 flops and 199 clock buffers added, as listed | r14 | met |
+| Setup, slow corner | >= 0 (goal +0.9 ns) | -1.359 ns, 23 endpoints on the walker | r14 | open |
+| Hold | >= 0 | met at every corner | r14 | met |
+| Equivalence to the patched synthesis | proved | 5 of 6; 19 loader register bits undecided | r14 | open |
+| Scan chains | 8, within 10% | 8 of 1,468 or 1,469 flops, shift simulation passes | r14 | met |
+| Pins | release 1.0's places | 116 of 116 (own views check) | r14 | met |
+| IR drop, EM | 24 mV, 60% share | 9.04 / 7.31 mV at 1.25 x; worst EM 68.1% of the share | r14 | met |
+| Clock trunks at twice minimum width | every net above the leaves | 4 nets tapered over 5 um | r14 | open |
+| Size | 64,000 ceiling | 63,420 synthesized, 58,682 without buffers and ties | r14 | met |
+
 Not run: power and drop in scan shift, a glitch-aware power figure, and the
 chip-level flat timing that the hold margin is kept for.
 
@@ -188,7 +213,10 @@ tools named in [tools/README.rst](tools/README.rst).
 |---|---|
 | `make` | synthesis, layout to GDS, pictures, hand-off views, floorplan and scan checks |
 | `make bench` | sign-off command: lock, design, testbench runs, mutants and coverage |
-| `make signoff` | the whole flow, the sign-off command and the project's own checks |
+| `make signoff` | the whole flow, the sign-off command and the project's own checks, for release 1.1's layout and then the ECO |
+| `make eco` | release 1.2's ECO on release 1.1's routed database: patched sources, their synthesis, the ECO stages and GDS |
+| `make eco-views`, `make eco-signoff` | the ECO layout's views, and its sign-off and own checks |
+| `make eco-bench` | the patched testbench on the patched RTL |
 | `make own-checks` | the own checks of the routed design (clocks, SRAM inputs, scan, reset, MBIST, EM, views) |
 | `make macro-spacing` | the kit's DRC decks on scratch layouts of every facing pair of SRAMs |
 | `make update-views` | copies the built LEF abstract and Liberty models into views/ |
