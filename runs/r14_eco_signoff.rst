@@ -9,10 +9,15 @@ r14 Sign-off of the release 1.2 ECO layout
 eight threads, from release 1.1's routed database as make rebuilds it
 (content-equal to r11's), in 20 minutes for the layout and GDS. The sign-off
 command then ran the ECO's configuration, ``signoff run
-signoff/cwmb_eco.toml -j 8 --record``, the extra and density DRC
+signoff/cwmb_eco.toml -j 8 --record``, beside the extra and density DRC
 configuration with its own output folder (``signoff run
-signoff/cwmb_eco_drc.toml --only drc -j 4``), and the project's own checks
-on the ECO layout. The layout is not signed off.
+signoff/cwmb_eco_drc.toml --only drc -j 4``) and the project's own checks on
+the ECO layout. The machine ran out of memory 27 minutes in, after the ir
+check, and stopped the sign-off run, so it wrote no report and recorded no
+figures. The checks it had not reached (routing, crossings, drc, lvs, rtl
+and goals) were started again with their own output folder (``--only
+routing,crossings,drc,lvs,rtl,goals -j 6``); record, levels and faults were
+not run. The layout is not signed off.
 
 The ECO
 -------
@@ -35,6 +40,8 @@ The ECO
 Sign-off
 --------
 
+The first run's lines, up to the ir check:
+
 .. code-block:: text
 
    PASS  lock, rebuilt (4 of 4), design, size, structure, placement, antenna,
@@ -49,6 +56,20 @@ Sign-off
    ERROR equiv        19 of 11830 registers' next states are undecided:
                       u_cell_path.u_bit_loader.item_cells_q[3] and on
    FAIL  gatesim      22 of 24: synth/test=walk and final/test=walk
+
+The second run passed crossings (9 of 9); its routing, drc, lvs, rtl and goals
+checks were still running when this record was written and are not recorded
+here. The extra and density DRC configuration passed on the ECO's GDS:
+
+.. code-block:: text
+
+   signoff run signoff/cwmb_eco_drc.toml --only drc -j 4
+   PASS  drc          3 of 3 items passed, 3794 s
+   Activ      Density % = 35.73%  [Min = 35.00%,  Max = 55.00%]
+
+The global Activ density rose from 35.45% (r11) to 35.73%: the ECO took out
+17,205 fill and decap cells and added 7,788 gates, 1,282 flops and 199 clock
+buffers. The raw deck output between the macros was not sorted for this GDS.
 
 The walk run fails as listed (runs r12 and r13): band_strict and band_random
 pass, with no idle cycle inside any symbol and every first cell at the fixed
