@@ -204,6 +204,20 @@ eco-peak-window: $(ECO_SRC)/design.json
 	DESIGN_JSON=$(ECO_SRC)/design.json THREADS=$(THREADS) $(PYTHON) tests/power/peak_window.py \
 	  --work $(ECO_DIR)/power/activity --report $(ECO_DIR)/power/peak_window.json
 
+# Pictures of the ECO layout by the release's picture script, which reads a stage's DEF and the route stage's
+# congestion report from one folder: the folder links the ECO's final DEF and its incremental route's report
+ECO_IMAGE_DIR = $(ECO_DIR)/images
+
+.PHONY: eco-images
+eco-images: $(ECO_FINAL).def
+	mkdir -p $(ECO_IMAGE_DIR)/reports
+	ln -sfn $(abspath $(ECO_FINAL).def) $(ECO_IMAGE_DIR)/$(ECO_FINAL_STAGE).def
+	ln -sfn $(abspath $(ECO_RESULTS)/reports/eco_route_congestion.rpt) $(ECO_IMAGE_DIR)/reports/7_route_congestion.rpt
+	RESULTS_DIR=$(ECO_IMAGE_DIR) IMAGE_STAGE=$(ECO_FINAL_STAGE) QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_splash \
+	  -log $(ECO_IMAGE_DIR)/images.log flow/images_routed.tcl > /dev/null
+	! grep -q '^\[ERROR' $(ECO_IMAGE_DIR)/images.log
+	test -s $(ECO_IMAGE_DIR)/$(ECO_FINAL_STAGE)_layout_small.png
+
 # The ECO layout's abstract and timing models, which the ECO's sign-off holds to the built ones
 update-eco-views: eco-views
 	mkdir -p views/eco

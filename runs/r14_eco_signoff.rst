@@ -117,3 +117,9 @@ Own checks on the ECO layout
 
 The patched testbench's sustained run has its peak window at 339,500 ns, as
 release 1.1's, with 115,902 toggles against 115,819.
+
+The pictures of this layout (``make eco-images``) are committed as
+doc/images/cwmb_eco_routed.png and doc/images/cwmb_eco_congestion.png. The
+ECO's incremental global route left 231 gcell entries over capacity, against
+55 in release 1.1's route stage, all in the patch of new cells between the
+ING, ACC and MAP SRAMs, where the walker's paths run.

@@ -83,19 +83,19 @@ reset, MBIST and views checks pass.
 
 | Release 1.2 target (ECO) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Idle cycles inside a symbol | none | 0 in every case of the walk run (release 1.1's RTL: 100) | r12, r14 | met |
-| Strobe to first cell | <= 8 cycles | 5 in band_strict and band_random; up to 126 where symbols open with pilot-only reads | r14 | open |
-| Frozen layout | pins, order, outline, ports, placement, clock tree kept | 7 of 7; 1,105 cells removed, 1,282 flops and 199 clock buffers added, as listed | r14 | met |
-| Setup, slow corner | >= 0 (goal +0.9 ns) | -1.359 ns, 23 endpoints on the walker | r14 | open |
-| Hold | >= 0 | met at every corner | r14 | met |
-| Equivalence to the patched synthesis | proved | 5 of 6; 19 loader register bits undecided | r14 | open |
-| Scan chains | 8, within 10% | 8 of 1,468 or 1,469 flops, shift simulation passes | r14 | met |
-| Pins | release 1.0's places | 116 of 116 (own views check) | r14 | met |
-| IR drop, EM | 24 mV, 60% share | 9.04 / 7.31 mV at 1.25 x; worst EM 68.1% of the share | r14 | met |
-| Clock trunks at twice minimum width | every net above the leaves | 4 nets tapered over 5 um | r14 | open |
-| DRC, extra rules and density | no marker | no marker; global Activ density 35.73% | r14 | met |
-| Main DRC, LVS, netlist against RTL | clean, proved | not recorded: the sign-off run was stopped by the machine's memory limit, and its rerun had not ended | r14 | not run |
-| Size | 64,000 ceiling | 63,420 synthesized, 58,682 without buffers and ties | r14 | met |
+| Idle cycles inside a symbol | none | 0 in every case of the walk run (release 1.1's RTL: 100) | r12 (5781b7f with eco/01), r14 (8df8032) | met |
+| Strobe to first cell | <= 8 cycles | 5 in band_strict and band_random; up to 126 where symbols open with pilot-only reads | r14, 8df8032 | open |
+| Frozen layout | pins, order, outline, ports, placement, clock tree kept | 7 of 7; 1,105 cells removed, 1,282 flops and 199 clock buffers added, as listed | r14, 8df8032 | met |
+| Setup, slow corner | >= 0 (goal +0.9 ns) | -1.359 ns, 23 endpoints on the walker | r14, 8df8032 | open |
+| Hold | >= 0 | met at every corner | r14, 8df8032 | met |
+| Equivalence to the patched synthesis | proved | 5 of 6; 19 loader register bits undecided | r14, 8df8032 | open |
+| Scan chains | 8, within 10% | 8 of 1,468 or 1,469 flops, shift simulation passes | r14, 8df8032 | met |
+| Pins | release 1.0's places | 116 of 116 (own views check) | r14, 8df8032 | met |
+| IR drop, EM | 24 mV, 60% share | 9.04 / 7.31 mV at 1.25 x; worst EM 68.1% of the share | r14, 8df8032 | met |
+| Clock trunks at twice minimum width | every net above the leaves | 4 nets tapered over 5 um | r14, 8df8032 | open |
+| DRC, extra rules and density | no marker | no marker; global Activ density 35.73% | r14, 8df8032 | met |
+| Main DRC, LVS, netlist against RTL | clean, proved | not recorded: the sign-off run was stopped by the machine's memory limit, and its rerun had not ended | r14, 8df8032 | not run |
+| Size | 64,000 ceiling | 63,420 synthesized, 58,682 without buffers and ties | r14, 8df8032 | met |
 
 Not run: power and drop in scan shift, a glitch-aware power figure, and the
 chip-level flat timing that the hold margin is kept for.
@@ -197,6 +197,20 @@ taps are marked on the top edge.*
 marked on the placed cells (`make images-final`): 93 tracks on 82 edges at
 the last global route of the route stage, at the mouths of the channels
 between the SRAMs, all resolved by detailed routing.*
+
+![Routed ECO layout of release 1.2, run r14](doc/images/cwmb_eco_routed.png)
+
+*The ECO layout of run r14 (sources of commit 8df8032, release 1.2, not
+signed off), drawn by `make eco-images` with the release's picture script
+from the ECO's final DEF. The new cells, 7,788 gates and 1,282 flops, sit in
+the patch between the ING, ACC and MAP SRAMs north of the FB block.*
+
+![Global routing overflow of the ECO, run r14](doc/images/cwmb_eco_congestion.png)
+
+*Gcells that the ECO's incremental global route left over capacity in run
+r14 (231 entries in its report, against 55 in release 1.1's route stage),
+all in the patch of new cells, where the walker's paths run. The flow's own
+check after detailed routing found no marker.*
 
 ![Estimated congestion of the placed design, run r03](doc/images/cwmb_congestion_placed.png)
 
