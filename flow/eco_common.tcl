@@ -637,3 +637,33 @@ proc route_changes {touched prefix} {
   puts "ECO route: antenna violations $antennas"
   return $antennas
 }
+
+# Release cells and every net outside kept (a dict of net names) are held for a repair; returns {cells nets}
+proc hold_for_repair {kept} {
+  global block
+  set cells {}
+  set nets  {}
+  foreach inst [$block getInsts] {
+    if {![$inst getUserFlag1] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend cells $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {![dict exists $kept [$net getName]] && ![$net isDoNotTouch] && ![$net isSpecial]} {
+      $net setDoNotTouch 1
+      lappend nets $net
+    }
+  }
+  return [list $cells $nets]
+}
+
+proc release_held {held} {
+  lassign $held cells nets
+  foreach inst $cells {
+    $inst setDoNotTouch 0
+  }
+  foreach net $nets {
+    $net setDoNotTouch 0
+  }
+}

@@ -38,20 +38,7 @@ report_clock_skew -digits 3 > $reports/eco_before_repair_skew.rpt
 # Only new cells and touched nets may change
 # ------------------------------------------------------------------
 
-set held_cells {}
-set held_nets  {}
-foreach inst [$block getInsts] {
-  if {![$inst getUserFlag1] && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend held_cells $inst
-  }
-}
-foreach net [$block getNets] {
-  if {![dict exists $touched [$net getName]] && ![$net isDoNotTouch] && ![$net isSpecial]} {
-    $net setDoNotTouch 1
-    lappend held_nets $net
-  }
-}
+lassign [hold_for_repair $touched] held_cells held_nets
 puts "ECO repair: [llength $held_cells] cells and [llength $held_nets] nets held"
 
 set before {}
@@ -67,12 +54,7 @@ repair_timing -setup -setup_margin 1.0
 set hold_options [expr {[info exists ::env(ECO_HOLD_OPTIONS)] ? $::env(ECO_HOLD_OPTIONS) : ""}]
 repair_timing -hold -hold_margin 0.10 {*}$hold_options
 
-foreach inst $held_cells {
-  $inst setDoNotTouch 0
-}
-foreach net $held_nets {
-  $net setDoNotTouch 0
-}
+release_held [list $held_cells $held_nets]
 
 # ------------------------------------------------------------------
 # Repair cells and resized new cells legalized

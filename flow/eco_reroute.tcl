@@ -32,21 +32,10 @@ report_slack ${stage}_routed
 # Only new cells and nets that the ECO touched may change
 # ------------------------------------------------------------------
 
-set held_cells {}
-set held_nets  {}
-foreach inst [$block getInsts] {
-  if {![$inst getUserFlag1] && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend held_cells $inst
-  }
-}
+lassign [hold_for_repair $touched_start] held_cells held_nets
 set held_names {}
-foreach net [$block getNets] {
-  if {![dict exists $touched_start [$net getName]] && ![$net isDoNotTouch] && ![$net isSpecial]} {
-    $net setDoNotTouch 1
-    lappend held_nets $net
-    dict set held_names [$net getName] 1
-  }
+foreach net $held_nets {
+  dict set held_names [$net getName] 1
 }
 
 # Routed wires are known here, so the margins are those that sign-off needs plus a little for the reroute
@@ -78,12 +67,7 @@ puts "ECO reroute: $released old data nets released for hold repair"
 set hold_options [expr {[info exists ::env(ECO_HOLD_OPTIONS)] ? $::env(ECO_HOLD_OPTIONS) : ""}]
 repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 
-foreach inst $held_cells {
-  $inst setDoNotTouch 0
-}
-foreach net $held_nets {
-  $net setDoNotTouch 0
-}
+release_held [list $held_cells $held_nets]
 
 # ------------------------------------------------------------------
 # Changed cells legalized, changed nets routed again
