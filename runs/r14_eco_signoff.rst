@@ -57,9 +57,21 @@ The first run's lines, up to the ir check:
                       u_cell_path.u_bit_loader.item_cells_q[3] and on
    FAIL  gatesim      22 of 24: synth/test=walk and final/test=walk
 
-The second run passed crossings (9 of 9); its routing, drc, lvs, rtl and goals
-checks were still running when this record was written and are not recorded
-here. The extra and density DRC configuration passed on the ECO's GDS:
+The second run passed the rest of the layout checks:
+
+.. code-block:: text
+
+   PASS  crossings    9 of 9 items passed, 144 s
+   PASS  routing      6 of 6 items passed, 1474 s
+   PASS  lvs          13 of 13 items passed, 1583 s
+   PASS  rtl          7 of 7 items passed, 1722 s
+   PASS  drc          3 of 3 items passed, 1734 s
+   ERROR goals        0 of 4 items passed: this run measured no figure
+                      bench_band_idle_cycles (nor the others)
+
+Its goals check could not judge the goals, since that run measured no bench
+or size figure; in the first run the walk run's failure left the ECO goals
+without their figures, so the goals stay open. The extra and density DRC configuration passed on the ECO's GDS:
 
 .. code-block:: text
 
