@@ -95,7 +95,7 @@ reset, MBIST and views checks pass.
 | Clock trunks at twice minimum width | every net above the leaves | 4 nets tapered over 5 um | r14, 8df8032 | open |
 | DRC, extra rules and density | no marker | no marker; global Activ density 35.73% | r14, 8df8032 | met |
 | Raw deck output between macros | no marker | not sorted for the ECO's GDS | r14, 8df8032 | not run |
-| Main DRC, LVS, routing, netlist against RTL | clean, proved | pass, 13 of 13, 6 of 6, 7 of 7 (in a second run after the first was stopped by the machine's memory limit) | r14, 8df8032 | met |
+| Main DRC, LVS, routing, netlist against RTL | clean, proved | pass, 13 of 13, 6 of 6, 7 of 7 with 89 of 39,041 points on random cycles as in r11 (in a second run after the first was stopped by the memory limit) | r14, 8df8032 | met |
 | Size | 64,000 ceiling | 63,420 synthesized, 58,682 without buffers and ties | r14, 8df8032 | met |
 
 Not run: power and drop in scan shift, a glitch-aware power figure, and the
