@@ -8,7 +8,7 @@ VIEW_CORNERS := slow typ fast
 VIEW_MODES   := func shift mbist
 
 # Same session pattern as the earlier stages, with the late-stage driver
-LATE_RUN = mkdir -p $(RESULTS_DIR)/logs && $(LAYOUT_ENV) $(LAYOUT) -exit -no_splash \
+LATE_RUN = mkdir -p $(RESULTS_DIR)/logs && $(LAYOUT_ENV) ROUTE_HOOKS=tools/route_hooks.tcl $(LAYOUT) -exit -no_splash \
            -log $(RESULTS_DIR)/logs/$(2).log flow/run_late.tcl > /dev/null \
            || { tail -30 $(RESULTS_DIR)/logs/$(2).log; exit 1; }; \
            ! grep -E '$(UNMATCHED)' $(RESULTS_DIR)/logs/$(2).log \
@@ -19,7 +19,7 @@ LATE_SCRIPTS = flow/run_late.tcl flow/clock_nets.tcl $(SDC_FILES)
 $(RESULTS_DIR)/6_cts.odb: $(RESULTS_DIR)/5_place.odb $(call content,flow/cts.tcl $(LATE_SCRIPTS))
 	$(call LATE_RUN,cts,6_cts)
 
-$(RESULTS_DIR)/7_route.odb: $(RESULTS_DIR)/6_cts.odb $(call content,flow/route.tcl flow/sram_keepouts.tcl $(LATE_SCRIPTS))
+$(RESULTS_DIR)/7_route.odb: $(RESULTS_DIR)/6_cts.odb $(call content,flow/route.tcl flow/sram_keepouts.tcl tools/route_hooks.tcl $(LATE_SCRIPTS))
 	$(call LATE_RUN,route,7_route)
 
 $(RESULTS_DIR)/8_final.odb: $(RESULTS_DIR)/7_route.odb $(call content,flow/final.tcl $(LATE_SCRIPTS))
