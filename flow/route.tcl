@@ -2,6 +2,8 @@
 # route.tcl  Global route, antennas, detailed route and fill
 # ------------------------------------------------------------------
 
+source $::env(ROUTE_HOOKS)
+
 # Worst slack of one side over both corners, in ns
 proc worst_slack {side} {
   with_output_to_variable text {report_worst_slack -$side -digits 3}
@@ -151,7 +153,7 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.10
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # Detailed routing starts only where every edge keeps free tracks
-if {![check_routability -report_file $reports/7_route_routability.rpt]} {
+if {![routes_clean $reports/7_route_routability.rpt]} {
   error "the placed design does not route clean, see $reports/7_route_routability.rpt"
 }
 
@@ -202,7 +204,7 @@ check_antennas -report_file $reports/7_route_antenna.rpt
 extract_parasitics -for_timing
 report_slack 7_route_extracted
 if {[worst_slack max] < 0.0 || [worst_slack min] < 0.0} {
-  repair_routed_timing -setup_margin 0.02 -hold_margin 0.05
+  repair_routed 0.02 0.05
   report_slack 7_route_repaired
 }
 
