@@ -7,7 +7,7 @@ ECO_SRC       := $(ECO_DIR)/src
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_RESULTS   := $(ECO_DIR)/flow
 ECO_PATCHES   ?= $(sort $(wildcard eco/*.patch))
-ECO_REROUTE_SETUP_MARGIN ?= 0.45
+ECO_REROUTE_SETUP_MARGIN ?= 0.35
 ECO_PLACE_DENSITY ?= 0.80
 ECO_START     := $(RESULTS_DIR)/9_eco
 ECO_SOURCES   := $(shell find rtl tb model tests -type f 2>/dev/null) design.json
@@ -91,30 +91,22 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/4_repair.odb $(call content,flow/eco_
 $(ECO_RESULTS)/5_route.def: $(ECO_RESULTS)/5_route.odb ;
 $(ECO_RESULTS)/6_reroute.def: $(ECO_RESULTS)/6_reroute.odb ;
 
-# Parasitics of a routed stage, extracted as sign-off does, for the repair round after it
+# Parasitics of a routed stage, extracted as sign-off does
 $(foreach corner,$(SIGNOFF_CORNERS),$(ECO_RESULTS)/%_parasitics/$(corner).spef): $(ECO_RESULTS)/%.def $(call content,flow/extract.tcl)
 	mkdir -p $(ECO_RESULTS)/logs
 	EXTRACT_DIR=$(ECO_RESULTS)/$*_parasitics EXTRACT_DEF=$< EXTRACT_LEFS="$(GDS_LEFS)" THREADS=$(THREADS) \
 	$(EXTRACTOR) -no_splash -exit -log $(ECO_RESULTS)/logs/$*_extract.log flow/extract.tcl > /dev/null \
 	  || { tail -20 $(ECO_RESULTS)/logs/$*_extract.log; exit 1; }
 
-# The routed rounds' parasitics are kept for inspection, not deleted as intermediate files
-.SECONDARY: $(foreach stage,5_route 6_reroute,$(foreach corner,$(SIGNOFF_CORNERS),$(ECO_RESULTS)/$(stage)_parasitics/$(corner).spef))
-
-# Two rounds of repair on the routed parasitics, each followed by an incremental reroute of what it changed
-$(ECO_RESULTS)/6_reroute.odb: $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_parasitics/slow_1p08V_125C.spef \
-                              $(call content,flow/eco_reroute.tcl $(ECO_SCRIPTS))
+# Repair rounds on extracted parasitics, each routed again
+$(ECO_RESULTS)/6_reroute.odb: $(ECO_RESULTS)/5_route.odb $(call content,flow/eco_reroute.tcl $(ECO_SCRIPTS))
 	$(call ECO_RUN,reroute,6_reroute)
 
-$(ECO_RESULTS)/7_reroute_second.odb: $(ECO_RESULTS)/6_reroute.odb $(ECO_RESULTS)/6_reroute_parasitics/slow_1p08V_125C.spef \
-                                     $(call content,flow/eco_reroute.tcl $(ECO_SCRIPTS))
-	$(call ECO_RUN,reroute_second,7_reroute_second)
-
-$(ECO_RESULTS)/8_finish.odb: $(ECO_RESULTS)/7_reroute_second.odb \
+$(ECO_RESULTS)/7_finish.odb: $(ECO_RESULTS)/6_reroute.odb \
                             $(call content,flow/eco_finish.tcl flow/sram_keepouts.tcl $(ECO_SCRIPTS))
-	$(call ECO_RUN,finish,8_finish)
+	$(call ECO_RUN,finish,7_finish)
 
-$(ECO_RESULTS)/8_finish.def $(ECO_RESULTS)/8_finish.v &: $(ECO_RESULTS)/8_finish.odb ;
+$(ECO_RESULTS)/7_finish.def $(ECO_RESULTS)/7_finish.v &: $(ECO_RESULTS)/7_finish.odb ;
 
 .PHONY: eco-edit eco-place eco-clock eco-repair eco-route eco-reroute eco-finish
 eco-edit: $(ECO_RESULTS)/1_edit.odb
@@ -122,28 +114,28 @@ eco-place: $(ECO_RESULTS)/2_place.odb
 eco-clock: $(ECO_RESULTS)/3_clock.odb
 eco-repair: $(ECO_RESULTS)/4_repair.odb
 eco-route: $(ECO_RESULTS)/5_route.odb
-eco-reroute: $(ECO_RESULTS)/7_reroute_second.odb
-eco-finish: $(ECO_RESULTS)/8_finish.odb
+eco-reroute: $(ECO_RESULTS)/6_reroute.odb
+eco-finish: $(ECO_RESULTS)/7_finish.odb
 
 # ------------------------------------------------------------------
 # GDS, parasitics and netlist where the ECO's sign-off reads them
 # ------------------------------------------------------------------
 
-ECO_FINAL_STAGE := 8_finish
+ECO_FINAL_STAGE := 7_finish
 ECO_FINAL       := $(ECO_RESULTS)/$(ECO_FINAL_STAGE)
 
 $(ECO_FINAL).gds: $(ECO_FINAL).def $(call content,flow/stream_gds.py)
 	$(KLAYOUT) -zz -r flow/stream_gds.py -rd def_file=$(ECO_FINAL).def -rd out=$@ \
 	  -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
 	  -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd top=$(DESIGN_NAME) \
-	  > $(ECO_RESULTS)/logs/8_finish_gds.log 2>&1 || { tail -20 $(ECO_RESULTS)/logs/8_finish_gds.log; rm -f $@; exit 1; }
+	  > $(ECO_RESULTS)/logs/7_finish_gds.log 2>&1 || { tail -20 $(ECO_RESULTS)/logs/7_finish_gds.log; rm -f $@; exit 1; }
 
 ECO_SPEF_FILES := $(foreach corner,$(SIGNOFF_CORNERS),$(ECO_FINAL)_parasitics/$(corner).spef)
 $(ECO_SPEF_FILES) &: $(ECO_FINAL).def $(call content,flow/extract.tcl)
 	mkdir -p $(ECO_RESULTS)/logs
 	EXTRACT_DIR=$(ECO_FINAL)_parasitics EXTRACT_DEF=$(ECO_FINAL).def EXTRACT_LEFS="$(GDS_LEFS)" THREADS=$(THREADS) \
-	$(EXTRACTOR) -no_splash -exit -log $(ECO_RESULTS)/logs/8_finish_extract.log flow/extract.tcl > /dev/null \
-	  || { tail -20 $(ECO_RESULTS)/logs/8_finish_extract.log; exit 1; }
+	$(EXTRACTOR) -no_splash -exit -log $(ECO_RESULTS)/logs/7_finish_extract.log flow/extract.tcl > /dev/null \
+	  || { tail -20 $(ECO_RESULTS)/logs/7_finish_extract.log; exit 1; }
 
 # The release's own eco target (its hold repair) is a prerequisite, so 'make eco' takes both
 eco: $(ECO_FINAL).gds $(ECO_SPEF_FILES)
