@@ -2,7 +2,7 @@
 # eco_run.tcl  Runs one stage of the functional ECO
 # ------------------------------------------------------------------
 
-set stages   {edit place clock repair route reroute reroute_second finish}
+set stages   {edit place clock repair route reroute finish}
 set stage    $::env(ECO_STAGE)
 set index    [lsearch -exact $stages $stage]
 set results  $::env(ECO_RESULTS)
@@ -98,4 +98,4 @@ proc write_stage {} {
 
 source flow/clock_nets.tcl
 source flow/eco_common.tcl
-source flow/eco_[string map {reroute_second reroute} $stage].tcl
+source flow/eco_$stage.tcl

@@ -10,8 +10,8 @@ design  = "build/eco/src/design.json"
 
 [files]
 synth = "build/eco/synth/cwmb.v"
-def   = "build/eco/flow/8_finish.def"
-gds   = "build/eco/flow/8_finish.gds"
+def   = "build/eco/flow/7_finish.def"
+gds   = "build/eco/flow/7_finish.gds"
 
 # ------------------------------------------------------------------
 # Modes
@@ -50,7 +50,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 # ------------------------------------------------------------------
 
 # The ECO starts from release 1.1's routed database. The list under except is the report of `make eco-frozen`
-# (build/eco/flow/reports/frozen_except.toml, from the start snapshot and 8_finish.def): every logic cell that the ECO
+# (build/eco/flow/reports/frozen_except.toml, from the start snapshot and 7_finish.def): every logic cell that the ECO
 # removes, every flop that it adds and the clock buffers that it adds. Gates of the new cones (eco_*), their ties,
 # repair and hold buffers and the fill that closes the rows are added cells, which the kept items allow.
 [frozen]

@@ -9,8 +9,8 @@ design  = "build/eco/src/design.json"
 
 [files]
 synth = "build/eco/synth/cwmb.v"
-def   = "build/eco/flow/8_finish.def"
-gds   = "build/eco/flow/8_finish.gds"
+def   = "build/eco/flow/7_finish.def"
+gds   = "build/eco/flow/7_finish.gds"
 
 # ------------------------------------------------------------------
 # Modes
