@@ -12,6 +12,10 @@ from collections import defaultdict
 PATTERN_BITS = 8192
 SUFFIX = re.compile(r"\$_[A-Za-z0-9_]+_$")
 
+# An unchanged endpoint keeps release 1.1's gates unless its two cones differ in a connected region larger than this.
+# Such a region is typically an adder tree built another way, which the equivalence proof leaves undecided.
+REGION_LIMIT = 32
+
 
 class EcoError(Exception):
     pass
@@ -345,6 +349,46 @@ class Netlist:
             stack.extend(input_net for input_pin, input_net in pins.items()
                          if self.library[cell]["pins"].get(input_pin) == "input")
 
+    def unmatched_region(self, net, values, counterparts):
+        # Largest connected group of cone gates whose outputs have no counterpart, in either polarity
+        mask = (1 << PATTERN_BITS) - 1
+        gates = set()
+        self.cone(net, gates)
+        unmatched = set()
+        for name in gates:
+            cell, pins = self.instances[name]
+            for pin, output in pins.items():
+                if self.library[cell]["pins"].get(pin) != "output" or output not in values:
+                    continue
+                value = values[output]
+                if value not in (0, mask) and min(value, value ^ mask) not in counterparts:
+                    unmatched.add(name)
+        neighbours = defaultdict(list)
+        for name in unmatched:
+            cell, pins = self.instances[name]
+            for pin, input_net in pins.items():
+                if self.library[cell]["pins"].get(pin) == "input" and input_net in self.gates:
+                    driver = self.gates[input_net][0]
+                    if driver in unmatched:
+                        neighbours[name].append(driver)
+                        neighbours[driver].append(name)
+        largest = 0
+        seen = set()
+        for start in unmatched:
+            if start in seen:
+                continue
+            seen.add(start)
+            stack = [start]
+            size = 0
+            while stack:
+                size += 1
+                for other in neighbours[stack.pop()]:
+                    if other not in seen:
+                        seen.add(other)
+                        stack.append(other)
+            largest = max(largest, size)
+        return largest
+
 
 # ------------------------------------------------------------------
 # Leaf values: one random word per leaf name, with biased slices for rare conditions
@@ -413,9 +457,32 @@ def main():
         for endpoint in changed:
             if endpoint.startswith("cg:"):
                 raise EcoError(f"clock gate input {endpoint} changed, which this flow does not handle")
+            if endpoint.startswith("port:"):
+                raise EcoError(f"output {endpoint} changed, which this flow does not handle")
             kind, name, pin = endpoint.split(":")
             if kind == "reg" and pin in library[new.instances[new.register_names[name]][0]]["clocks"]:
                 raise EcoError(f"the clock of register {name} changed, which this flow does not handle")
+
+        # Unchanged endpoints whose cones were rebuilt differently
+        mask = (1 << PATTERN_BITS) - 1
+        old_counterparts = {min(value, value ^ mask) for value in old_values.values()}
+        new_counterparts = {min(value, value ^ mask) for value in new_values.values()}
+        changed_set = set(changed)
+        restructured = []
+        for endpoint, net in new.endpoints.items():
+            if endpoint not in old.endpoints or endpoint in changed_set:
+                continue
+            new_region = new.unmatched_region(net, new_values, old_counterparts)
+            old_region = old.unmatched_region(old.endpoints[endpoint], old_values, new_counterparts)
+            if max(new_region, old_region) > REGION_LIMIT:
+                restructured.append((endpoint, new_region, old_region))
+        for endpoint, _, _ in restructured:
+            if not endpoint.startswith(("reg:", "macro:")):
+                raise EcoError(f"{endpoint} was rebuilt with a different structure, which this flow does not handle")
+            kind, name, pin = endpoint.split(":")
+            if kind == "reg" and pin in library[new.instances[new.register_names[name]][0]]["clocks"]:
+                raise EcoError(f"the clock of register {name} was rebuilt with a different structure, "
+                               "which this flow does not handle")
 
         # Cones of the changed and new data pins, copied under new names
         rebuilt = [endpoint for endpoint in changed]
@@ -427,6 +494,9 @@ def main():
                     rebuilt.append(f"reg:{base}:{pin}")
         gates = set()
         for endpoint in rebuilt:
+            new.cone(new.endpoints[endpoint], gates)
+        changed_gates = len(gates)
+        for endpoint, _, _ in restructured:
             new.cone(new.endpoints[endpoint], gates)
 
         names = {}
@@ -478,7 +548,7 @@ def main():
                     else:
                         fields.append(f"{pin}={reference(net)}")
                 out.write("\t".join(fields) + "\n")
-            for endpoint in changed:
+            for endpoint in changed + [endpoint for endpoint, _, _ in restructured]:
                 kind, name, pin = endpoint.split(":")
                 out.write("\t".join(["endpoint", kind, name, pin, reference(new.endpoints[endpoint])]) + "\n")
             for base in removed_registers:
@@ -487,20 +557,27 @@ def main():
         with open(args.report, "w") as report:
             report.write(f"method: random-simulation signatures, {PATTERN_BITS} patterns (seed {args.seed}), leaves named by "
                          "register, port, macro pin and clock gate\n")
+            report.write(f"restructured: same function, but the two cones differ in a connected region of more than "
+                         f"{REGION_LIMIT} gates whose nets have no counterpart of equal or opposite signature in the other netlist\n")
             report.write(f"registers old {len(old.register_names)} new {len(new.register_names)}\n")
             report.write(f"endpoints old {len(old.endpoints)} new {len(new.endpoints)}\n")
             report.write(f"registers_added {len(new_registers)}\n")
             report.write(f"registers_removed {len(removed_registers)}\n")
             report.write(f"endpoints_changed {len(changed)}\n")
-            report.write(f"cone_gates {len(gates)}\n")
+            report.write(f"endpoints_restructured {len(restructured)}\n")
+            report.write(f"cone_gates {len(gates)} ({changed_gates} for changed and added registers, "
+                         f"{len(gates) - changed_gates} more for restructured endpoints)\n")
             for endpoint in changed:
                 report.write(f"changed {endpoint}\n")
+            for endpoint, new_region, old_region in restructured:
+                report.write(f"restructured {endpoint} unmatched region {new_region} gates in the new cone, "
+                             f"{old_region} in the old\n")
             for base in removed_registers:
                 report.write(f"removed {base}\n")
             for base in new_registers:
                 report.write(f"added {base}\n")
         print(f"eco cones: {len(new_registers)} registers added, {len(removed_registers)} removed, "
-              f"{len(changed)} endpoints changed, {len(gates)} gates in the cones")
+              f"{len(changed)} endpoints changed, {len(restructured)} restructured, {len(gates)} gates in the cones")
     except EcoError as error:
         print(f"eco_cones: {error}", file=sys.stderr)
         sys.exit(1)
