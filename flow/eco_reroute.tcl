@@ -40,6 +40,28 @@ repair_routed_eco $::env(ECO_REROUTE_SETUP_MARGIN) 0.10
 extract_parasitics -for_timing
 report_slack reroute_repaired
 
+# Sign-off scales the slow corner's capacitance by 1.12 over this extraction, so slew and load keep 15% in hand
+set round_snapshot $results/reroute_snapshot.txt
+write_snapshot $round_snapshot
+read_snapshot $round_snapshot round_cells round_nets
+repair_design -slew_margin 15 -cap_margin 15
+set design_cells 0
+foreach inst [$block getInsts] {
+  if {![dict exists $round_cells [$inst getName]]} {
+    $inst setUserFlag1
+    incr design_cells
+  }
+}
+set design_nets {}
+if {$design_cells} {
+  legalize_new
+  set design_nets [touched_nets $round_cells $round_nets]
+  route_changes $design_nets reroute_design
+  extract_parasitics -for_timing
+  report_slack reroute_design
+}
+puts "ECO reroute: $design_cells cells from the margin repair, [dict size $design_nets] nets routed again"
+
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -72,6 +94,7 @@ set antennas [check_antennas -report_file $reports/reroute_antenna.rpt]
 
 set report [open $reports/reroute.rpt w]
 puts $report "cells_added $added"
+puts $report "margin_repair_cells $design_cells"
 puts $report "fill_and_decap_removed [llength $removed]"
 puts $report "antennas $antennas"
 close $report
