@@ -404,7 +404,8 @@ Release 1.2 changes the interleaver's minislot walk (specification, section
 E1 to E4 are the testbench cases written for it, run on release 1.1's RTL
 (run r12). The change's specification and plan were then reviewed before any
 RTL was written, by working concrete cases through them, and findings R1 to
-R13 came from that review.
+R13 came from that review. L1 to L4 came from the ECO's layouts and their
+sign-off runs.
 
 .. list-table:: Findings for release 1.2
    :header-rows: 1
@@ -563,3 +564,26 @@ R13 came from that review.
        walker's list are registered like its map, so that the list select
        and its fanout leave the lookup's paths.
      - walk run; ECO sign-off slack
+   * - L3
+     - Run r14 missed setup by 1.36 ns at the slow corner on the walker's
+       position loop. The two own repair rounds on the routed layout each
+       mended the paths on their own parasitics, and the reroute that
+       followed lengthened them again (-0.18, -0.45 and -1.36 ns). The
+       loop's wires take about 2.3 ns over some 2 mm.
+     - serious
+     - One repair stage by the router's routed repair, which routes and
+       extracts each round again and undoes a round that loses, with
+       release cells locked and untouched nets held, and the technology
+       LEF's via resistance. Its extraction still read 0.32 ns more slack
+       than sign-off's, so it aims at a 0.35 ns margin.
+     - ECO sign-off slack (r15)
+   * - L4
+     - equiv left 19 next states of the loader's and interleaver's
+       cell-count sums undecided. Their function is unchanged, so the ECO
+       kept release 1.1's gates, while the resynthesis builds the same
+       sums as another adder tree.
+     - moderate
+     - An unchanged endpoint whose two cones differ in a connected region
+       of over 32 gates with no counterpart net gets the new cone too: 21
+       endpoints, 818 gates, 615 more release cells removed.
+     - ECO sign-off equiv (r15)
