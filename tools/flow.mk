@@ -58,8 +58,12 @@ $(CHECKSUM_DIR)/%.sha256: % FORCE
 	@sha256sum $< > $@.new
 	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
-$(SYNTH_DIR)/$(DESIGN_NAME).v: $(SYNTH_DIR)/files.f \
-                                $(call content,tools/synth.tcl $(SDC_FILES) $(shell grep -v '^#' $(SYNTH_DIR)/files.f 2>/dev/null))
+# The sources' checksums are named from the same list as files.f, read when make starts, so that the first make
+# in an empty build folder records them too; taking them from files.f, which that make had still to write, left them
+# unrecorded, and the next make then redid synthesis and every layout stage although no source had changed
+SYNTH_SOURCES := $(if $(wildcard $(DESIGN_JSON)),$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)),$(RTL_FILES))
+
+$(SYNTH_DIR)/$(DESIGN_NAME).v: $(SYNTH_DIR)/files.f $(call content,tools/synth.tcl $(SDC_FILES) $(SYNTH_SOURCES))
 	SYNTH_TOP=$(DESIGN_NAME) SYNTH_FILE_LIST=$(SYNTH_DIR)/files.f SYNTH_DIR=$(SYNTH_DIR) ENC_WIDTH=$(ENC_WIDTH) \
 	SYNTH_SDC=$(SYNTH_SDC) THREADS=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
 	$(SYNTHESIS) --run-record $(SYNTH_DIR)/run_record.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
