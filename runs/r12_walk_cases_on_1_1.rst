@@ -34,7 +34,8 @@ directly behind the previous symbol's last cell when its strobe was queued.
                                                                                        strobe
    ===========  ==========================================  ============  ===========  ==========  ======
    band_strict  the band run's vectors (21 one-cell reads   100           5            0           8
-                before a 213-minislot band, M = 256, K = 4)
+                before a 213-minislot band, M = 256,
+                K = 4)
    band_open    symbols that open with runs of 60 to 106    31            89           89          20
                 reads without cells, strobes paced early,
                 on the latency edge or after the previous
