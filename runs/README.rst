@@ -46,9 +46,13 @@ decided something is listed after the table.
    r13   various  ECO         --              --        --        --        --          --     development layouts of the
                   layouts                                                                      release 1.2 ECO, setup
                                                                                                from -4.10 to +0.043 ns
-   r14   8df8032  ECO,        -1.36 / -1.36   --        -23.74    > 0       --          see    1,282 flops and 7,788
-                  sign-off                                                            record gates added, 1,105 cells
+   r14   8df8032  ECO,        -1.36 / -1.36   --        -23.74    > 0       --          0      1,282 flops and 7,788
+                  sign-off                                                                     gates added, 1,105 cells
                                                                                                removed; not signed off
+   r15   8287544  ECO,        +0.25 / +0.25   +1.394    0.00      +0.091    79 gcells   0      1,282 flops and 8,606
+                  sign-off,                                                 at ECO             gates added, 1,720 cells
+                  release                                                   route              removed; SIGNOFF OPEN (walk
+                  run                                                                          run); release run FAIL
    ====  =======  ==========  ==============  ========  ========  ========  ==========  =====  ==========================
 
 RTL freeze
@@ -93,9 +97,14 @@ Records
   subtree and the changes of the walker's timing.
 - ``r14_eco_signoff.rst``: sign-off of the ECO layout, with the own checks;
   not signed off.
+- ``r15_eco_signoff.rst``: sign-off of the second ECO layout, with the
+  routed repair and the restructured cones; every layout check and own check
+  passes, the walk run's pilot-only cases stay open; the release run, the
+  extra and density DRC, and ``make signoff`` from a clean checkout.
 
 ``signoff.csv`` holds the main figures that the command's record check holds
 later runs to. It is written by the sign-off command's ``--record`` option,
 from the checks bench, size, placement, routing, power, slack, sdc,
 constrained and exceptions; it now holds the figures of r11's build (commit
-300c65e).
+300c65e) for release 1.1's configuration and those of r15's build (sources
+of commit 8287544) for the ECO's.
