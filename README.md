@@ -34,7 +34,10 @@ clock tree, and decap cells bring the global Activ density over the kit's 35%.
 What changed for integration is listed in the integration notes, section 9
 ([runs/r11_release_1_1.rst](runs/r11_release_1_1.rst)). It is rebuilt by
 checking out commit 300c65e and running `make signoff` in an empty build
-folder.
+folder. Later commits rebuild the same routed database: `make signoff` on a
+clean checkout of commit 8287544 (run r15) built it with the DEF of r11 and
+signed it off again (`SIGNOFF PASS cwmb: 31 passed`, every own check
+passed).
 
 **Release 1.0** is commit 789aec6, signed off by run r09
 ([runs/r09_release.rst](runs/r09_release.rst)), and is rebuilt the same way
@@ -46,12 +49,15 @@ database that removes the band rule for minislots without data cells
 (specification, section 2.4): the patches in eco/, which make applies to a
 copy of the sources, the ECO's own stages (`make eco`, tools/eco.mk,
 flow/eco_*), its views under views/eco and its sign-off configuration
-(signoff/cwmb_eco.toml). Its latest layout is not signed off (run r14): the
-walker's new logic misses setup at the slow corner, and the walk run still
-fails where symbols open with pilot-only reads. Commits after release 1.1
+(signoff/cwmb_eco.toml). Its latest layout, run r15 (commit 8287544,
+whose ECO sources are those of 24e2f5c), passes every layout check of the sign-off command and every own
+check ([runs/r15_eco_signoff.rst](runs/r15_eco_signoff.rst)), but the
+sign-off ends OPEN, not PASS: the walk run still fails where symbols open
+with reads of pilot-only minislots, and coverage, mutants, the gate-level
+runs and the ECO's goals need that run to pass. Commits after release 1.1
 leave release 1.1's RTL, scripts and checks as they are, so that make still
-builds its routed database exactly, and `make signoff` signs off that
-database and then the ECO.
+builds its routed database exactly (r15 rebuilt it with the DEF of r11), and
+`make signoff` signs off that database and then the ECO.
 
 ## Status
 
@@ -71,32 +77,38 @@ patterns and exclusion-band rules could not be read here, so the block's own
 rules stand in for them (specification, section 2.3).
 
 Release 1.2, the ECO that removes the band rule for minislots without data
-cells, is **not signed off** (run r14). On its RTL the walk run shows no idle
+cells, is **not signed off** (run r15). On its RTL the walk run shows no idle
 cycle inside any symbol where release 1.1 had 100, and every first cell at the
 fixed latency, except where a symbol opens with reads of pilot-only minislots
-(first cells up to 126 cycles late), which the walk must still read. Its
-layout misses setup by 1.36 ns at the slow corner on the walker's paths,
-because the repair rounds on the routed layout do not converge; equiv leaves
-19 register bits of the loader undecided; and the own clock check finds
-tapered trunk segments. The ECO's pins, frozen layout, power, IR, EM, scan,
-reset, MBIST and views checks pass.
+(first cells up to 126 cycles late), which the walker must still read for the
+running base; passing over them needs a frame base for every MAP word, 4,992
+flops, which the 64,000-cell ceiling does not leave room for. Its layout
+meets setup by +0.246 ns at the slow corner and hold at every corner, equiv
+proves all 11,830 registers, and the frozen layout, pins, clocks, power, IR,
+EM, DRC, LVS, scan, reset, MBIST and views checks pass. The open items are
+listed in [signoff/pending](signoff/pending).
 
 | Release 1.2 target (ECO) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Idle cycles inside a symbol | none | 0 in every case of the walk run (release 1.1's RTL: 100) | r12 (5781b7f with eco/01), r14 (8df8032) | met |
-| Strobe to first cell | <= 8 cycles | 5 in band_strict and band_random; up to 126 where symbols open with pilot-only reads | r14, 8df8032 | open |
-| Frozen layout | pins, order, outline, ports, placement, clock tree kept | 7 of 7; 1,105 cells removed, 1,282 flops and 199 clock buffers added, as listed | r14, 8df8032 | met |
-| Setup, slow corner | >= 0 (goal +0.9 ns) | -1.359 ns, 23 endpoints on the walker | r14, 8df8032 | open |
-| Hold | >= 0 | met at every corner | r14, 8df8032 | met |
-| Equivalence to the patched synthesis | proved | 5 of 6; 19 loader register bits undecided | r14, 8df8032 | open |
-| Scan chains | 8, within 10% | 8 of 1,468 or 1,469 flops, shift simulation passes | r14, 8df8032 | met |
-| Pins | release 1.0's places | 116 of 116 (own views check) | r14, 8df8032 | met |
-| IR drop, EM | 24 mV, 60% share | 9.04 / 7.31 mV at 1.25 x; worst EM 68.1% of the share | r14, 8df8032 | met |
-| Clock trunks at twice minimum width | every net above the leaves | 4 nets tapered over 5 um | r14, 8df8032 | open |
-| DRC, extra rules and density | no marker | no marker; global Activ density 35.73% | r14, 8df8032 | met |
-| Raw deck output between macros | no marker | not sorted for the ECO's GDS | r14, 8df8032 | not run |
-| Main DRC, LVS, routing, netlist against RTL | clean, proved | pass, 13 of 13, 6 of 6, 7 of 7 with 89 of 39,041 points on random cycles as in r11 (in a second run after the first was stopped by the memory limit) | r14, 8df8032 | met |
-| Size | 64,000 ceiling | 63,420 synthesized, 58,682 without buffers and ties | r14, 8df8032 | met |
+| Idle cycles inside a symbol | none | 0 in every case of the walk run (release 1.1's RTL: 100) | r12 (5781b7f with eco/01), r15 (8287544) | met |
+| Strobe to first cell | <= 8 cycles | 5 in band_strict and band_random; up to 126 where symbols open with pilot-only reads | r15, 8287544 | open |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 passed; open: bench, coverage, mutants, gatesim, goals | r15, 8287544 | open |
+| Release run | SIGNOFF PASS with --release | SIGNOFF FAIL, 27 passed; failed: bench, coverage, mutants, gatesim, goals | r15, 8287544 | open |
+| Frozen layout | pins, order, outline, ports, placement, clock tree kept | 7 of 7; 1,720 cells removed, 1,282 flops and 200 clock buffers added, as listed | r15, 8287544 | met |
+| ECO record | cells added, removed, resized, moved; nets rerouted | 12,075, 1,720, 0, 0; 17,314 | r15, 8287544 | recorded |
+| Setup, slow corner | >= 0 (goal +0.9 ns) | +0.246 ns (release 1.1: +1.008 ns) | r15, 8287544 | met, under release 1.1's goal |
+| Hold | >= 0 | +0.091 ns at the fast corner | r15, 8287544 | met |
+| Equivalence to the patched synthesis | proved | 6 of 6, 11,830 of 11,830 registers | r15, 8287544 | met |
+| Netlist against the patched RTL | proved | 7 of 7; 85 of 39,041 points on random cycles, as in release 1.1 | r15, 8287544 | met, not a full proof |
+| Scan chains | 8, within 10% | 8 of 1,468 or 1,469 flops, shift simulation passes | r15, 8287544 | met |
+| Clocks (own check) | insertion <= 3.0 ns, skew <= 0.6 ns, trunks wide | 1.87 ns, 0.367 ns (clk_core, slow); no trunk tapered | r15, 8287544 | met |
+| Pins | release 1.0's places | 116 of 116 (own views check) | r15, 8287544 | met |
+| Peak power | measured | 88.1 mW in the peak window (release 1.1: 79.2 mW) | r15, 8287544 | measured |
+| IR drop, EM | 24 mV, 60% share | 9.00 / 7.28 mV at 1.25 x; worst EM 68.1% of the share (VDD), 42.4% (VSS) | r15, 8287544 | met |
+| DRC, extra rules and density | no marker | no marker; global Activ density 35.68% (release 1.1: 35.45%) | r15, 8287544 | met |
+| Raw deck output between macros | no marker | 0 markers in every deck, none inside, between or at the edge of the 14 SRAMs | r15, 8287544 | met |
+| Main DRC, LVS, routing | clean | pass, 13 of 13, 6 of 6 | r15, 8287544 | met |
+| Size | 64,000 ceiling | 63,406 synthesized, 58,668 without buffers and ties | r15, 8287544 | met |
 
 Not run: power and drop in scan shift, a glitch-aware power figure, and the
 chip-level flat timing that the hold margin is kept for.
@@ -119,7 +131,12 @@ test_tck entry buffers have their near edge within 4 um of the pin, but their
 input pins lie 20.2 and 16.4 um from the pin centres inside the wide
 sg13g2_buf_16; and the own checks rebuild the Liberty views once more
 although nothing they read has changed (the rebuilt files are equal, which
-the sign-off rebuilt check confirms). Release 1.0 kept the
+the sign-off rebuilt check confirms). The ECO layout keeps
++0.246 ns of setup at the slow corner, under the +0.9 ns that release 1.1
+holds as its goal, so it leaves the chip less margin; and its new cells
+were placed up to 1,408 um from the centre of the release pins they connect
+to (median 64 um), which timing and the clock check accept but which was
+not looked into further. Release 1.0 kept the
 strobe register up to 830 um and the PHY output registers about 190 um from
 their pins, against the specification's section 6.2; release 1.1 places them
 beside their pins.
@@ -199,19 +216,20 @@ marked on the placed cells (`make images-final`): 93 tracks on 82 edges at
 the last global route of the route stage, at the mouths of the channels
 between the SRAMs, all resolved by detailed routing.*
 
-![Routed ECO layout of release 1.2, run r14](doc/images/cwmb_eco_routed.png)
+![Routed ECO layout of release 1.2, run r15](doc/images/cwmb_eco_routed.png)
 
-*The ECO layout of run r14 (sources of commit 8df8032, release 1.2, not
+*The ECO layout of run r15 (commit 8287544, release 1.2, not
 signed off), drawn by `make eco-images` with the release's picture script
-from the ECO's final DEF. The new cells, 7,788 gates and 1,282 flops, sit in
+from the ECO's final DEF. The new cells, 8,606 gates and 1,282 flops, sit in
 the patch between the ING, ACC and MAP SRAMs north of the FB block.*
 
-![Global routing overflow of the ECO, run r14](doc/images/cwmb_eco_congestion.png)
+![Global routing overflow of the ECO, run r15](doc/images/cwmb_eco_congestion.png)
 
 *Gcells that the ECO's incremental global route left over capacity in run
-r14 (231 entries in its report, against 55 in release 1.1's route stage),
-all in the patch of new cells, where the walker's paths run. The flow's own
-check after detailed routing found no marker.*
+r15 (79 entries in its report, against 231 in r14 and 55 in release 1.1's
+route stage), in the patch of new cells, where the walker's paths run. The
+flow's own check after detailed routing found no marker, and sign-off's
+routing check passes.*
 
 ![Estimated congestion of the placed design, run r03](doc/images/cwmb_congestion_placed.png)
 
