@@ -9,8 +9,9 @@ Run r15 is the ECO layout of commit 8287544, built by ``make eco-views`` with
 eight threads, in a build folder that began empty, from release 1.1's routed
 database as make rebuilds it. Its ECO sources (patches, scripts and
 configuration) are those of commit 24e2f5c; the commits after it change
-documents only. The layout was built twice, in the working build folder and
-in a clean checkout of 8287544 (below); the two gave equal DEFs of release
+documents only. The layout was built in the working build folder and in
+clean checkouts of 8287544 and f4ffc83 (below), and once more in the
+working build folder after a machine replacement; every build gave equal DEFs of release
 1.1's routed database (9_eco.def, md5 16a09c71, as r11's) and of the ECO
 layout (7_finish.def, md5 a5dc221f). The sign-off runs ran later, at commits
 1192eb9 (the --record run; a change of make's synthesis rule that rebuilds nothing here) and
@@ -261,6 +262,27 @@ The record check failed because that commit's runs/signoff.csv had no rows
 for the ECO configuration yet; the working build's ``--record`` run wrote
 them (commit bef30de). make ended with status 1, since the ECO's sign-off
 is not a pass.
+
+After the ECO's figures were recorded, a second fresh clone, of commit
+f4ffc83 (documents and records changed since 8287544, and the synthesis
+rule of 1192eb9), ran ``make signoff THREADS=8`` in an empty build folder
+in 96 minutes. It rebuilt both layouts with the same DEFs (9_eco.def md5
+16a09c71, 7_finish.def md5 a5dc221f) and ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS cwmb: 31 passed; not applicable: frozen, levels, faults
+   (every own check of release 1.1 passed)
+   SIGNOFF OPEN cwmb_eco (not signed off): 27 passed; open: bench, coverage,
+   mutants, gatesim, goals; not applicable: levels, faults
+   (every own check of the ECO layout passed: clocks, SRAM inputs, scan,
+   shift 8 of 8, reset 13 of 13, MBIST 0x00002, EM and IR 9.00 / 7.28 mV
+   at 1.25 x, views, compare-views)
+
+The record check now passes (17 of 17 for release 1.1, 16 of 16 for the
+ECO), and the own checks made no second synthesis or layout. The ECO's
+sign-off is OPEN, not PASS, so make reports a failure; that run's exit
+status was not kept.
 
 The own checks' first make redid synthesis and every layout stage of release
 1.1, with no source changed: in an empty build folder the first make did not

@@ -34,10 +34,10 @@ clock tree, and decap cells bring the global Activ density over the kit's 35%.
 What changed for integration is listed in the integration notes, section 9
 ([runs/r11_release_1_1.rst](runs/r11_release_1_1.rst)). It is rebuilt by
 checking out commit 300c65e and running `make signoff` in an empty build
-folder. Later commits rebuild the same routed database: `make signoff` on a
-clean checkout of commit 8287544 (run r15) built it with the DEF of r11 and
-signed it off again (`SIGNOFF PASS cwmb: 31 passed`, every own check
-passed).
+folder. Later commits rebuild the same routed database: `make signoff` on
+clean checkouts of commits 8287544 and f4ffc83 (run r15) built it with the
+DEF of r11 and signed it off again (`SIGNOFF PASS cwmb: 31 passed`, every
+own check passed).
 
 **Release 1.0** is commit 789aec6, signed off by run r09
 ([runs/r09_release.rst](runs/r09_release.rst)), and is rebuilt the same way
@@ -93,6 +93,7 @@ listed in [signoff/pending](signoff/pending).
 | Idle cycles inside a symbol | none | 0 in every case of the walk run (release 1.1's RTL: 100) | r12 (5781b7f with eco/01), r15 (8287544) | met |
 | Strobe to first cell | <= 8 cycles | 5 in band_strict and band_random; up to 126 where symbols open with pilot-only reads | r15, 8287544 | open |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 passed; open: bench, coverage, mutants, gatesim, goals | r15, 8287544 | open |
+| `make signoff`, clean checkout | SIGNOFF PASS for both layouts | release 1.1: SIGNOFF PASS, 31 passed; ECO: SIGNOFF OPEN, 27 passed (record included); every own check of both passes | r15, f4ffc83 | open |
 | Release run | SIGNOFF PASS with --release | SIGNOFF FAIL, 27 passed; failed: bench, coverage, mutants, gatesim, goals | r15, 8287544 | open |
 | Frozen layout | pins, order, outline, ports, placement, clock tree kept | 7 of 7; 1,720 cells removed, 1,282 flops and 200 clock buffers added, as listed | r15, 8287544 | met |
 | ECO record | cells added, removed, resized, moved; nets rerouted | 12,075, 1,720, 0, 0; 17,314 | r15, 8287544 | recorded |
