@@ -63,7 +63,12 @@ after placement on estimated wires, +0.67 ns after the repair on estimates,
 -0.06 ns on the router's extraction after the incremental route, +0.47 ns
 after the routed repair and after the margin repair, and +0.246 ns in
 sign-off. The stages took 7.3 minutes on eight threads, and the GDS a few
-more.
+more. Sign-off's slack check passes (setup above 0), but +0.246 ns is short
+of the 0.9 ns of setup that the specification keeps in func and mbist
+(section 6.4): 190 of the endpoints listed in sign-off's slow func report
+are under 0.9 ns, 149 of them frame_grants entries behind the bit loader's
+request_read_q. The routed repair aims at 0.35 ns over the router's
+extraction, not at that margin; the item stays open in signoff/pending.
 
 Sign-off
 --------

@@ -83,7 +83,8 @@ fixed latency, except where a symbol opens with reads of pilot-only minislots
 (first cells up to 126 cycles late), which the walker must still read for the
 running base; passing over them needs a frame base for every MAP word, 4,992
 flops, which the 64,000-cell ceiling does not leave room for. Its layout
-meets setup by +0.246 ns at the slow corner and hold at every corner, equiv
+meets hold at every corner but keeps only +0.246 ns of setup at the slow
+corner, short of the specification's 0.9 ns margin (section 6.4), equiv
 proves all 11,830 registers, and the frozen layout, pins, clocks, power, IR,
 EM, DRC, LVS, scan, reset, MBIST and views checks pass. The open items are
 listed in [signoff/pending](signoff/pending).
@@ -97,7 +98,7 @@ listed in [signoff/pending](signoff/pending).
 | Release run | SIGNOFF PASS with --release | SIGNOFF FAIL, 27 passed; failed: bench, coverage, mutants, gatesim, goals | r15, 8287544 | open |
 | Frozen layout | pins, order, outline, ports, placement, clock tree kept | 7 of 7; 1,720 cells removed, 1,282 flops and 200 clock buffers added, as listed | r15, 8287544 | met |
 | ECO record | cells added, removed, resized, moved; nets rerouted | 12,075, 1,720, 0, 0; 17,314 | r15, 8287544 | recorded |
-| Setup, slow corner | >= 0 (goal +0.9 ns) | +0.246 ns (release 1.1: +1.008 ns) | r15, 8287544 | met, under release 1.1's goal |
+| Setup, slow corner | >= +0.9 ns in func and mbist (specification, section 6.4) | +0.246 ns in func and mbist, 190 endpoints under 0.9 ns (release 1.1: +1.008 ns) | r15, f4ffc83 (clean checkout, same DEF as 8287544) | open |
 | Hold | >= 0 | +0.091 ns at the fast corner | r15, 8287544 | met |
 | Equivalence to the patched synthesis | proved | 6 of 6, 11,830 of 11,830 registers | r15, 8287544 | met |
 | Netlist against the patched RTL | proved | 7 of 7; 85 of 39,041 points on random cycles, as in release 1.1 | r15, 8287544 | met, not a full proof |
@@ -133,8 +134,9 @@ input pins lie 20.2 and 16.4 um from the pin centres inside the wide
 sg13g2_buf_16; and the own checks rebuild the Liberty views once more
 although nothing they read has changed (the rebuilt files are equal, which
 the sign-off rebuilt check confirms). The ECO layout keeps
-+0.246 ns of setup at the slow corner, under the +0.9 ns that release 1.1
-holds as its goal, so it leaves the chip less margin; and its new cells
++0.246 ns of setup at the slow corner, short of the 0.9 ns that the
+specification (section 6.4) keeps for the chip's OCV and clock tree (listed
+in signoff/pending); and its new cells
 were placed up to 1,408 um from the centre of the release pins they connect
 to (median 64 um), which timing and the clock check accept but which was
 not looked into further. Release 1.0 kept the
