@@ -7,8 +7,6 @@ ECO_SRC       := $(ECO_DIR)/src
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_RESULTS   := $(ECO_DIR)/flow
 ECO_PATCHES   ?= $(sort $(wildcard eco/*.patch))
-ECO_REROUTE_SETUP_MARGIN ?= 0.35
-ECO_PLACE_DENSITY ?= 0.80
 ECO_START     := $(RESULTS_DIR)/9_eco
 ECO_SOURCES   := $(shell find rtl tb model tests -type f 2>/dev/null) design.json
 
@@ -60,7 +58,8 @@ $(ECO_RESULTS)/cones.txt: $(SYNTH_DIR)/$(DESIGN_NAME).v $(ECO_SYNTH_DIR)/$(DESIG
 # ------------------------------------------------------------------
 
 ECO_ENV = ECO_STAGE=$(1) ECO_RESULTS=$(ECO_RESULTS) ECO_START=$(ECO_START) ECO_CONES=$(ECO_RESULTS)/cones.txt \
-          ECO_SPEF_DIR=$(ECO_START)_parasitics ECO_REROUTE_SETUP_MARGIN=$(ECO_REROUTE_SETUP_MARGIN) ECO_REPAIR_SETTINGS=tools/eco_repair_settings.tcl \
+          ECO_SPEF_DIR=$(ECO_START)_parasitics ECO_REROUTE_SETUP_MARGIN=$(ECO_REROUTE_SETUP_MARGIN) \
+          ECO_REPAIR_SETUP_MARGIN=$(ECO_REPAIR_SETUP_MARGIN) ECO_ISOLATE_DISTANCE=$(ECO_ISOLATE_DISTANCE) ECO_REPAIR_SETTINGS=tools/eco_repair_settings.tcl \
           ECO_PLACE_DENSITY=$(ECO_PLACE_DENSITY) DESIGN_NAME=$(DESIGN_NAME) FLOW_SDC=$(FLOW_SDC) THREADS=$(THREADS) \
           DONT_USE_CELLS="$(DONT_USE_CELLS)" PYTHON=$(PYTHON) ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)"
 
@@ -75,7 +74,14 @@ ECO_SCRIPTS = flow/eco_run.tcl flow/eco_common.tcl flow/clock_nets.tcl tools/eco
 $(ECO_RESULTS)/1_edit.odb: $(ECO_START).odb $(ECO_RESULTS)/cones.txt $(call content,flow/eco_edit.tcl $(ECO_SCRIPTS))
 	$(call ECO_RUN,edit,1_edit)
 
-$(ECO_RESULTS)/2_place.odb: $(ECO_RESULTS)/1_edit.odb $(call content,flow/eco_place.tcl $(ECO_SCRIPTS))
+# The layout settings are part of the key from placement on, so that a changed setting redoes the stages it steers
+$(ECO_DIR)/layout_settings.txt: FORCE
+	mkdir -p $(ECO_DIR)
+	printf '%s\n' ECO_PLACE_DENSITY=$(ECO_PLACE_DENSITY) ECO_ISOLATE_DISTANCE=$(ECO_ISOLATE_DISTANCE) \
+	  ECO_REPAIR_SETUP_MARGIN=$(ECO_REPAIR_SETUP_MARGIN) ECO_REROUTE_SETUP_MARGIN=$(ECO_REROUTE_SETUP_MARGIN) > $@.new
+	cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+
+$(ECO_RESULTS)/2_place.odb: $(ECO_RESULTS)/1_edit.odb $(ECO_DIR)/layout_settings.txt $(call content,flow/eco_place.tcl $(ECO_SCRIPTS))
 	$(call ECO_RUN,place,2_place)
 
 $(ECO_RESULTS)/3_clock.odb: $(ECO_RESULTS)/2_place.odb $(call content,flow/eco_clock.tcl $(ECO_SCRIPTS))
