@@ -667,3 +667,78 @@ proc release_held {held} {
     $net setDoNotTouch 0
   }
 }
+
+# ------------------------------------------------------------------
+# New loads on release nets
+# ------------------------------------------------------------------
+
+# A release net that the ECO gave loads far from its driver carries their wire on release paths, whose cells the ECO
+# may not size. Each such net gets a buffer beside its driver that takes the new loads over, so that the release
+# loads keep their wire and the repair may size and buffer the new branch. Clock, scan enable and other held nets,
+# nets with ports and nets whose driver is new are left as they are. Returns {buffers loads_moved}.
+proc isolate_new_loads {min_distance_um master_name} {
+  global block dbu
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no cell $master_name for the new loads' buffers"
+  }
+  set limit [expr {round($min_distance_um * $dbu)}]
+  set jobs {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] ni {SIGNAL RESET} || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver ""
+    set release_loads 0
+    set new_loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[[$iterm getInst] getUserFlag1]} {
+        lappend new_loads $iterm
+      } else {
+        incr release_loads
+      }
+    }
+    if {$driver eq "" || [[$driver getInst] getUserFlag1] || [[$driver getInst] isDoNotTouch] ||
+        [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]] ||
+        ![llength $new_loads] || !$release_loads} {
+      continue
+    }
+    lassign [pin_centre $driver] dx dy
+    set far 0
+    foreach iterm $new_loads {
+      lassign [pin_centre $iterm] x y
+      set far [expr {max($far, abs($x - $dx) + abs($y - $dy))}]
+    }
+    if {$far >= $limit} {
+      lappend jobs [list $net $driver $new_loads]
+    }
+  }
+  set count 0
+  set moved 0
+  foreach job $jobs {
+    lassign $job net driver new_loads
+    set inst [odb::dbInst_create $block $master eco_isolate_$count]
+    set branch [odb::dbNet_create $block eco_isolate_net_$count]
+    lassign [[$driver getInst] getLocation] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    $inst setUserFlag1
+    foreach iterm $new_loads {
+      $iterm disconnect
+      $iterm connect $branch
+      incr moved
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $net
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $branch
+      }
+    }
+    incr count
+  }
+  global_connect
+  return [list $count $moved]
+}

@@ -4,6 +4,14 @@
 
 read_snapshot $results/start_snapshot.txt start_cells start_nets
 mark_new $start_cells
+
+# New loads further from a release driver than ECO_ISOLATE_DISTANCE go behind a buffer of their own. Without it the
+# repair could neither size the release driver nor buffer its net well: in run r15 the bit loader's request_read_q
+# reached its release loads through two new buf_1 cells (1.03 ns) that the repair had put in front of them for a new
+# load 430 um away, and scan stitching and new logic hung up to 1,100 um of wire on release flops of the descriptors
+# and the framer; 166 of the 190 endpoints under the specification's 0.9 ns setup margin lay behind such nets.
+lassign [isolate_new_loads $::env(ECO_ISOLATE_DISTANCE) sg13g2_buf_2] isolated isolated_loads
+puts "ECO repair: $isolated release nets gave $isolated_loads new loads to a buffer beside their driver"
 set touched [touched_nets $start_cells $start_nets]
 set channel [open $results/touched_nets.txt w]
 puts $channel [join [dict keys $touched] \n]
@@ -48,9 +56,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Margins of the release's own ECO stage
+# Slew and load margins of the release's own ECO stage. Setup is repaired to ECO_REPAIR_SETUP_MARGIN on placement
+# estimates: after this repair the new walk logic lost 0.15 to 0.33 ns to legalization and 0.3 to 0.7 ns to routing
+# (runs r15 and r16), so the margin stands above the specification's 0.9 ns by that loss
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 1.0
+repair_timing -setup -setup_margin $::env(ECO_REPAIR_SETUP_MARGIN)
 set hold_options [expr {[info exists ::env(ECO_HOLD_OPTIONS)] ? $::env(ECO_HOLD_OPTIONS) : ""}]
 repair_timing -hold -hold_margin 0.10 {*}$hold_options
 
@@ -89,6 +99,8 @@ report_clock_latency -digits 3 >> $reports/eco_repaired_skew.rpt
 puts [exec grep -A12 -i "clk_core" $reports/eco_repaired_skew.rpt | head -20]
 set report [open $reports/eco_repair.rpt w]
 puts $report "nets_touched [dict size $touched]"
+puts $report "release_nets_isolated $isolated"
+puts $report "new_loads_isolated $isolated_loads"
 puts $report "repair_cells_added $added"
 puts $report "new_cells_resized $resized"
 puts $report "fill_and_decap_removed [llength $removed]"

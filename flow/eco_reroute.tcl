@@ -33,7 +33,8 @@ puts "ECO reroute: [llength $held_cells] cells and [llength $held_nets] nets hel
 # Repair rounds on the router's extraction
 # ------------------------------------------------------------------
 
-# The router's extraction read 0.32 ns more setup slack than sign-off's on the routed ECO, hence the margin
+# The router's extraction read 0.16 to 0.23 ns more setup slack than sign-off's on the routed ECO (runs r15 and r16),
+# so the repair aims at the specification's 0.9 ns plus that gap (ECO_REROUTE_SETUP_MARGIN)
 extract_parasitics -for_timing
 report_slack reroute_extracted
 repair_routed_eco $::env(ECO_REROUTE_SETUP_MARGIN) 0.10
