@@ -404,7 +404,7 @@ Release 1.2 changes the interleaver's minislot walk (specification, section
 E1 to E4 are the testbench cases written for it, run on release 1.1's RTL
 (run r12). The change's specification and plan were then reviewed before any
 RTL was written, by working concrete cases through them, and findings R1 to
-R13 came from that review. L1 to L4 came from the ECO's layouts and their
+R13 came from that review. L1 to L6 came from the ECO's layouts and their
 sign-off runs.
 
 .. list-table:: Findings for release 1.2
@@ -587,3 +587,29 @@ sign-off runs.
        of over 32 gates with no counterpart net gets the new cone too: 21
        endpoints, 818 gates, 615 more release cells removed.
      - ECO sign-off equiv (r15)
+   * - L5
+     - Run r15 kept +0.246 ns of setup at the slow corner, short of the
+       specification's 0.9 ns margin, on 190 endpoints. 166 lay behind
+       release nets to which the ECO had added far loads (request_read_q
+       behind two new buf_1 cells for a load 430 um away, count_q[4] and
+       remaining_q[4] with up to 1,100 um of new wire), on release cells
+       that the ECO may not size; 24 lay in the new walk logic, which the
+       routed repair aimed at 0.35 ns only.
+     - moderate
+     - A buffer beside each release driver takes over new loads more than
+       30 um away (1,058 nets), setup is repaired to 1.6 ns on estimates
+       and to 1.2 ns on the router's extraction. Run r16: +0.373 ns, 23
+       endpoints under 0.9 ns, all in the walk loop, which the ECO's
+       synthesis met with 0.06 ns to spare; that rest stays open.
+     - ECO sign-off slack (r16), trials t1 to t7
+   * - L6
+     - In run r16 the incremental route laid one net of the ECO's own
+       clk_core subtree (eco_clock_buffer_26_net) at minimum width for
+       5.28 um on Metal3 from a pin, over the 5 um taper that the own clock
+       check allows; r15 had none.
+     - minor
+     - None in r16. A trial that routed the net alone again on the
+       finished, filled database left it open; a scripted check and reroute
+       of tapered trunk nets before fill, in the ECO's reroute stage, is the
+       fix named, listed in signoff/pending.
+     - own clock check (r16)

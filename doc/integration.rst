@@ -436,14 +436,14 @@ nothing else at the boundary.
    Views               views/eco, rebuilt from the ECO layout
    Timing models       rebuilt; phy_cell_ready's hold check reads up to
                        22.4 ps less slack than the block (section 8), every
-                       other port within 4.2 ps (run r15)
+                       other port within 4.2 ps (runs r15 and r16)
    Clocks              the clk_core tree has a subtree for the new flops
                        from a tap on the entry buffer's net; its arrivals at
-                       the slow corner span 1.502 to 1.869 ns (run r15)
-   Supply              no change to the grid; 88.1 mW in the peak window
+                       the slow corner span 1.533 to 1.880 ns (run r16)
+   Supply              no change to the grid; 88.2 mW in the peak window
                        against 79.2 mW, and a static drop of 9.00 mV (VDD)
-                       and 7.28 mV (VSS) at 1.25 times that (run r15)
-   Activ density       35.68% global, over the kit's 35% (release 1.1:
-                       35.45%); the ECO took out 6,301 of the 68,189 decap
-                       cells, and its new cells bring more Activ (run r15)
+                       and 7.28 mV (VSS) at 1.25 times that (run r16)
+   Activ density       35.72% global, over the kit's 35% (release 1.1:
+                       35.45%); the ECO took out 6,684 of the 68,189 decap
+                       cells, and its new cells bring more Activ (run r16)
    ==================  ======================================================

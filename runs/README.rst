@@ -53,6 +53,11 @@ decided something is listed after the table.
                   sign-off,                                                 at ECO             gates added, 1,720 cells
                   release                                                   route              removed; SIGNOFF OPEN (walk
                   run                                                                          run); release run FAIL
+   r16   4421786  ECO,        +0.37 / +0.37   +1.766    0.00      +0.088    267 gcells  0      as r15, and 1,058 buffers
+                  sign-off,                                                 at ECO             for far new loads; SIGNOFF
+                  release                                                   route              OPEN (walk run); release
+                  run                                                                          run FAIL; own clock check
+                                                                                               fails on one trunk taper
    ====  =======  ==========  ==============  ========  ========  ========  ==========  =====  ==========================
 
 RTL freeze
@@ -101,10 +106,15 @@ Records
   routed repair and the restructured cones; every layout check and own check
   passes, the walk run's pilot-only cases stay open; the release run, the
   extra and density DRC, and ``make signoff`` from a clean checkout.
+- ``r16_eco_setup_margin.rst``: the third ECO layout, with a buffer for far
+  new loads on release nets and the setup margins of the repairs, after
+  seven trials; setup from +0.246 to +0.373 ns and from 190 to 23 endpoints
+  under 0.9 ns; the sign-off and release runs, the own checks, the extra
+  and density DRC, and ``make signoff`` from a clean checkout.
 
 ``signoff.csv`` holds the main figures that the command's record check holds
 later runs to. It is written by the sign-off command's ``--record`` option,
 from the checks bench, size, placement, routing, power, slack, sdc,
 constrained and exceptions; it now holds the figures of r11's build (commit
-300c65e) for release 1.1's configuration and those of r15's build (sources
-of commit 8287544) for the ECO's.
+300c65e) for release 1.1's configuration and those of r16's build (commit
+4421786) for the ECO's.

@@ -37,7 +37,9 @@ checking out commit 300c65e and running `make signoff` in an empty build
 folder. Later commits rebuild the same routed database: `make signoff` on
 clean checkouts of commits 8287544 and f4ffc83 (run r15) built it with the
 DEF of r11 and signed it off again (`SIGNOFF PASS cwmb: 31 passed`, every
-own check passed).
+own check passed), and so did a clean checkout of c116b1e (run r16; 30
+passed, the lock check not applicable in a clone without the locked limits
+beside it).
 
 **Release 1.0** is commit 789aec6, signed off by run r09
 ([runs/r09_release.rst](runs/r09_release.rst)), and is rebuilt the same way
@@ -49,14 +51,17 @@ database that removes the band rule for minislots without data cells
 (specification, section 2.4): the patches in eco/, which make applies to a
 copy of the sources, the ECO's own stages (`make eco`, tools/eco.mk,
 flow/eco_*), its views under views/eco and its sign-off configuration
-(signoff/cwmb_eco.toml). Its latest layout, run r15 (commit 8287544,
-whose ECO sources are those of 24e2f5c), passes every layout check of the sign-off command and every own
-check ([runs/r15_eco_signoff.rst](runs/r15_eco_signoff.rst)), but the
-sign-off ends OPEN, not PASS: the walk run still fails where symbols open
-with reads of pilot-only minislots, and coverage, mutants, the gate-level
-runs and the ECO's goals need that run to pass. Commits after release 1.1
+(signoff/cwmb_eco.toml). Its latest layout, run r16 (commit 4421786),
+passes every layout check of the sign-off command and every own check but
+one, the clock check's trunk width, where one new clock net tapers for
+5.28 um against the 5 um allowed
+([runs/r16_eco_setup_margin.rst](runs/r16_eco_setup_margin.rst)); run r15
+([runs/r15_eco_signoff.rst](runs/r15_eco_signoff.rst)) was the layout
+before it. The sign-off ends OPEN, not PASS: the walk run still fails where
+symbols open with reads of pilot-only minislots, and coverage, mutants, the
+gate-level runs and the ECO's goals need that run to pass. Commits after release 1.1
 leave release 1.1's RTL, scripts and checks as they are, so that make still
-builds its routed database exactly (r15 rebuilt it with the DEF of r11), and
+builds its routed database exactly (r15 and r16 rebuilt it with the DEF of r11), and
 `make signoff` signs off that database and then the ECO.
 
 ## Status
@@ -77,40 +82,42 @@ patterns and exclusion-band rules could not be read here, so the block's own
 rules stand in for them (specification, section 2.3).
 
 Release 1.2, the ECO that removes the band rule for minislots without data
-cells, is **not signed off** (run r15). On its RTL the walk run shows no idle
+cells, is **not signed off** (runs r15 and r16). On its RTL the walk run shows no idle
 cycle inside any symbol where release 1.1 had 100, and every first cell at the
 fixed latency, except where a symbol opens with reads of pilot-only minislots
 (first cells up to 126 cycles late), which the walker must still read for the
 running base; passing over them needs a frame base for every MAP word, 4,992
 flops, which the 64,000-cell ceiling does not leave room for. Its layout
-meets hold at every corner but keeps only +0.246 ns of setup at the slow
-corner, short of the specification's 0.9 ns margin (section 6.4), equiv
-proves all 11,830 registers, and the frozen layout, pins, clocks, power, IR,
-EM, DRC, LVS, scan, reset, MBIST and views checks pass. The open items are
-listed in [signoff/pending](signoff/pending).
+(run r16) meets hold at every corner but keeps only +0.373 ns of setup at
+the slow corner, short of the specification's 0.9 ns margin (section 6.4),
+on 23 endpoints of the walk logic (r15: +0.246 ns on 190); equiv proves all
+11,830 registers, and the frozen layout, pins, power, IR, EM, DRC, LVS,
+scan, reset, MBIST and views checks pass, while the own clock check fails on
+one tapered trunk net. The open items are listed in
+[signoff/pending](signoff/pending).
 
 | Release 1.2 target (ECO) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Idle cycles inside a symbol | none | 0 in every case of the walk run (release 1.1's RTL: 100) | r12 (5781b7f with eco/01), r15 (8287544) | met |
-| Strobe to first cell | <= 8 cycles | 5 in band_strict and band_random; up to 126 where symbols open with pilot-only reads | r15, 8287544 | open |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 passed; open: bench, coverage, mutants, gatesim, goals | r15, 8287544 | open |
-| `make signoff`, clean checkout | SIGNOFF PASS for both layouts | release 1.1: SIGNOFF PASS, 31 passed; ECO: SIGNOFF OPEN, 27 passed (record included); every own check of both passes | r15, f4ffc83 | open |
-| Release run | SIGNOFF PASS with --release | SIGNOFF FAIL, 27 passed; failed: bench, coverage, mutants, gatesim, goals | r15, 8287544 | open |
-| Frozen layout | pins, order, outline, ports, placement, clock tree kept | 7 of 7; 1,720 cells removed, 1,282 flops and 200 clock buffers added, as listed | r15, 8287544 | met |
-| ECO record | cells added, removed, resized, moved; nets rerouted | 12,075, 1,720, 0, 0; 17,314 | r15, 8287544 | recorded |
-| Setup, slow corner | >= +0.9 ns in func and mbist (specification, section 6.4) | +0.246 ns in func and mbist, 190 endpoints under 0.9 ns (release 1.1: +1.008 ns) | r15, f4ffc83 (clean checkout, same DEF as 8287544) | open |
-| Hold | >= 0 | +0.091 ns at the fast corner | r15, 8287544 | met |
-| Equivalence to the patched synthesis | proved | 6 of 6, 11,830 of 11,830 registers | r15, 8287544 | met |
-| Netlist against the patched RTL | proved | 7 of 7; 85 of 39,041 points on random cycles, as in release 1.1 | r15, 8287544 | met, not a full proof |
-| Scan chains | 8, within 10% | 8 of 1,468 or 1,469 flops, shift simulation passes | r15, 8287544 | met |
-| Clocks (own check) | insertion <= 3.0 ns, skew <= 0.6 ns, trunks wide | 1.87 ns, 0.367 ns (clk_core, slow); no trunk tapered | r15, 8287544 | met |
-| Pins | release 1.0's places | 116 of 116 (own views check) | r15, 8287544 | met |
-| Peak power | measured | 88.1 mW in the peak window (release 1.1: 79.2 mW) | r15, 8287544 | measured |
-| IR drop, EM | 24 mV, 60% share | 9.00 / 7.28 mV at 1.25 x; worst EM 68.1% of the share (VDD), 42.4% (VSS) | r15, 8287544 | met |
-| DRC, extra rules and density | no marker | no marker; global Activ density 35.68% (release 1.1: 35.45%) | r15, 8287544 | met |
-| Raw deck output between macros | no marker | 0 markers in every deck, none inside, between or at the edge of the 14 SRAMs | r15, 8287544 | met |
-| Main DRC, LVS, routing | clean | pass, 13 of 13, 6 of 6 | r15, 8287544 | met |
-| Size | 64,000 ceiling | 63,406 synthesized, 58,668 without buffers and ties | r15, 8287544 | met |
+| Idle cycles inside a symbol | none | 0 in every case of the walk run (release 1.1's RTL: 100) | r12 (5781b7f with eco/01), r15 (8287544), r16 (4421786) | met |
+| Strobe to first cell | <= 8 cycles | 5 in band_strict and band_random; up to 126 where symbols open with pilot-only reads | r15 (8287544), r16 (4421786) | open |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 passed (lock not applicable in the clone); open: bench, coverage, mutants, gatesim, goals | r16, c116b1e (clean checkout, same DEF as 4421786) | open |
+| `make signoff`, clean checkout | SIGNOFF PASS for both layouts | release 1.1: SIGNOFF PASS, 30 passed, every own check passes; ECO: SIGNOFF OPEN, 26 passed (record included), every own check passes but the clock check's trunk width | r16, c116b1e | open |
+| Release run | SIGNOFF PASS with --release | SIGNOFF FAIL, 27 passed; failed: bench, coverage, mutants, gatesim, goals (record and rebuilt pass) | r16, 4421786 | open |
+| Frozen layout | pins, order, outline, ports, placement, clock tree kept | 7 of 7; 1,720 cells removed, 1,282 flops and 200 clock buffers added, as listed | r16, 4421786 | met |
+| ECO record | cells added, removed, resized, moved; nets rerouted | 12,953, 1,720, 0, 0; 18,329 (r15: 12,075, 1,720, 0, 0; 17,314) | r16, 4421786 | recorded |
+| Setup, slow corner | >= +0.9 ns in func and mbist (specification, section 6.4) | +0.373 ns in func and mbist, 23 endpoints of the walk logic under 0.9 ns (r15: +0.246 ns, 190 endpoints; release 1.1: +1.008 ns) | r16, 4421786 | open |
+| Hold | >= 0 | +0.088 ns at the fast corner | r16, 4421786 | met |
+| Equivalence to the patched synthesis | proved | 6 of 6, 11,830 of 11,830 registers | r16, 4421786 | met |
+| Netlist against the patched RTL | proved | 7 of 7; 85 of 39,041 points on random cycles, as in release 1.1 | r16, 4421786 | met, not a full proof |
+| Scan chains | 8, within 10% | 8 of 1,468 or 1,469 flops, shift simulation passes | r16, 4421786 | met |
+| Clocks (own check) | insertion <= 3.0 ns, skew <= 0.6 ns, trunks wide | 1.88 ns, 0.347 ns (clk_core, slow); one new trunk net tapered for 5.28 um on Metal3, over the 5 um allowed (r15: none) | r16, 4421786 | open |
+| Pins | release 1.0's places | 116 of 116 (own views check) | r16, 4421786 | met |
+| Peak power | measured | 88.2 mW in the peak window (release 1.1: 79.2 mW) | r16, 4421786 | measured |
+| IR drop, EM | 24 mV, 60% share | 9.00 / 7.28 mV at 1.25 x; worst EM 68.1% of the share (VDD), 42.4% (VSS) | r16, 4421786 | met |
+| DRC, extra rules and density | no marker | no marker; global Activ density 35.72% (release 1.1: 35.45%) | r16, 4421786 | met |
+| Raw deck output between macros | no marker | 0 markers in every deck, none inside, between or at the edge of the 14 SRAMs | r16, 4421786 | met |
+| Main DRC, LVS, routing | clean | pass, 13 of 13, 6 of 6 | r16, 4421786 | met |
+| Size | 64,000 ceiling | 63,406 synthesized, 58,668 without buffers and ties | r16, 4421786 | met |
 
 Not run: power and drop in scan shift, a glitch-aware power figure, and the
 chip-level flat timing that the hold margin is kept for.
@@ -134,12 +141,15 @@ input pins lie 20.2 and 16.4 um from the pin centres inside the wide
 sg13g2_buf_16; and the own checks rebuild the Liberty views once more
 although nothing they read has changed (the rebuilt files are equal, which
 the sign-off rebuilt check confirms). The ECO layout keeps
-+0.246 ns of setup at the slow corner, short of the 0.9 ns that the
-specification (section 6.4) keeps for the chip's OCV and clock tree (listed
-in signoff/pending); and its new cells
-were placed up to 1,408 um from the centre of the release pins they connect
-to (median 64 um), which timing and the clock check accept but which was
-not looked into further. Release 1.0 kept the
++0.373 ns of setup at the slow corner, short of the 0.9 ns that the
+specification (section 6.4) keeps for the chip's OCV and clock tree, on a
+walk loop that the ECO's synthesis met with 0.06 ns to spare (listed in
+signoff/pending); one of its new clock trunk nets tapers for 5.28 um
+(listed); and its new cells were placed up to 1,408 um from the centre of
+the release pins they connect to (median 64 um). Since run r16 a buffer
+beside each release driver takes over new loads more than 30 um away, so
+that the release paths keep their wire; the placement itself was not
+looked into further. Release 1.0 kept the
 strobe register up to 830 um and the PHY output registers about 190 um from
 their pins, against the specification's section 6.2; release 1.1 places them
 beside their pins.
@@ -219,20 +229,23 @@ marked on the placed cells (`make images-final`): 93 tracks on 82 edges at
 the last global route of the route stage, at the mouths of the channels
 between the SRAMs, all resolved by detailed routing.*
 
-![Routed ECO layout of release 1.2, run r15](doc/images/cwmb_eco_routed.png)
+![Routed ECO layout of release 1.2, run r16](doc/images/cwmb_eco_routed.png)
 
-*The ECO layout of run r15 (commit 8287544, release 1.2, not
+*The ECO layout of run r16 (commit 4421786, release 1.2, not
 signed off), drawn by `make eco-images` with the release's picture script
 from the ECO's final DEF. The new cells, 8,606 gates and 1,282 flops, sit in
-the patch between the ING, ACC and MAP SRAMs north of the FB block.*
+the patch between the ING, ACC and MAP SRAMs north of the FB block; the
+1,058 buffers that take over far new loads stand beside their release
+drivers.*
 
-![Global routing overflow of the ECO, run r15](doc/images/cwmb_eco_congestion.png)
+![Global routing overflow of the ECO, run r16](doc/images/cwmb_eco_congestion.png)
 
 *Gcells that the ECO's incremental global route left over capacity in run
-r15 (79 entries in its report, against 231 in r14 and 55 in release 1.1's
-route stage), in the patch of new cells, where the walker's paths run. The
-flow's own check after detailed routing found no marker, and sign-off's
-routing check passes.*
+r16 (267 entries in its report, against 79 in r15, 231 in r14 and 55 in
+release 1.1's route stage), in the patch of new cells, where the walker's
+paths run; the nets of the buffers that r16 gives far new loads are among
+those named. The flow's own check after detailed routing found no marker,
+and sign-off's routing check passes.*
 
 ![Estimated congestion of the placed design, run r03](doc/images/cwmb_congestion_placed.png)
 
