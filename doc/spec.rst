@@ -552,6 +552,15 @@ nets read slower there than the routing stage estimated them. With the frozen
 outline and the table-write fix, the dispatcher's paths to the MAP SRAM inputs
 kept only 0.2 ns before that repair.
 
+The functional ECO of release 1.2 may neither size nor move release cells,
+so it keeps the margin another way. New loads more than 30 um from a release
+driver get a buffer of their own beside that driver, so that release paths
+keep their wire. Setup is repaired to 1.6 ns on placement estimates and to
+1.2 ns on the router's extraction, the 0.9 ns above plus what legalization,
+routing and sign-off's extraction took from the new logic in runs r15 and
+r16. In r16 this left +0.373 ns on the new walk loop, which is open
+(signoff/pending).
+
 7 Floorplan
 ===========
 
