@@ -608,8 +608,8 @@ sign-off runs.
        5.28 um on Metal3 from a pin, over the 5 um taper that the own clock
        check allows; r15 had none.
      - minor
-     - None in r16. A trial that routed the net alone again on the
-       finished, filled database left it open; a scripted check and reroute
-       of tapered trunk nets before fill, in the ECO's reroute stage, is the
-       fix named, listed in signoff/pending.
+     - None in r16. Trials that routed the net alone again, before fill
+       and after it, each left it open at a clock buffer's input pin; the
+       fix named is to route the trunk nets before the other changed nets
+       in the ECO's route stage, listed in signoff/pending.
      - own clock check (r16)

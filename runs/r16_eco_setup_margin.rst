@@ -227,10 +227,12 @@ point, over the 5 um that the check allows a taper at a pin. The
 incremental route stage laid it so (the net's wire is the same in the route,
 reroute and finish stages); in r15 no trunk tapered over 5 um. No later stage
 routes that net again, and this run does not mend it; it is listed in
-signoff/pending. A trial in a scratch folder routed that net alone again
-on the finished database, with the ECO's incremental routing procedure:
-with fill in place the router left it open, so a fix has to come before
-fill, in the reroute stage. Every other own check passes:
+signoff/pending. Two trials in a scratch folder routed that net alone
+again with the ECO's incremental routing procedure, one on the reroute
+stage's database (before fill) and one on the finished database: each left
+the net open at one clock buffer's input pin, so a fix needs more than a
+reroute of that net, for example the trunk nets routed before the other
+changed nets in the route stage. Every other own check passes:
 
 .. table:: Own checks of r16
 
