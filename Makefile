@@ -168,8 +168,6 @@ clean:
 # Functional ECO: release 1.2 on release 1.1's routed database
 # ------------------------------------------------------------------
 
-# The patches in eco/ are applied to a copy of the sources, which is synthesized and joined to release 1.1's
-# routed database; the release's own sources and stages stay as they are
 # Settings of the ECO's layout stages, with their reasons in the stage scripts: the density target of the new cells'
 # placement (flow/eco_place.tcl), the distance from a release driver beyond which new loads get a buffer of their own
 # and the setup margin of the repair on estimates (flow/eco_repair.tcl), and that of the repair on the router's
@@ -179,6 +177,8 @@ ECO_ISOLATE_DISTANCE     ?= 30
 ECO_REPAIR_SETUP_MARGIN  ?= 1.6
 ECO_REROUTE_SETUP_MARGIN ?= 1.2
 
+# The patches in eco/ are applied to a copy of the sources, which is synthesized and joined to release 1.1's
+# routed database; the release's own sources and stages stay as they are
 ifneq ($(ECO_LAYOUT),1)
 include tools/eco.mk
 endif

@@ -726,15 +726,14 @@ proc isolate_new_loads {min_distance_um master_name} {
     $inst setPlacementStatus PLACED
     $inst setUserFlag1
     foreach iterm $new_loads {
-      $iterm disconnect
-      $iterm connect $branch
+      connect_pin $iterm $branch
       incr moved
     }
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal]} {
-        $iterm connect $net
+        connect_pin $iterm $net
       } elseif {[$iterm isOutputSignal]} {
-        $iterm connect $branch
+        connect_pin $iterm $branch
       }
     }
     incr count
