@@ -572,6 +572,76 @@ proc legalize_in_free_rows {} {
 # Incremental routing
 # ------------------------------------------------------------------
 
+# Track of a layer along x or y (getGridX, getGridY) nearest to target within low and high, or "" if none
+proc nearest_track {layer_name method target low high} {
+  global block
+  set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer_name]]
+  set best ""
+  foreach track [$grid $method] {
+    if {$track >= $low && $track <= $high && ($best eq "" || abs($track - $target) < abs($best - $target))} {
+      set best $track
+    }
+  }
+  return $best
+}
+
+# Via stack from the middle of the longest Metal1 shape of an unrouted net's driver pin up to Metal4, on the tracks;
+# returns 1 if it was made
+proc enter_driver_middle {net} {
+  set tech [[ord::get_db] getTech]
+  if {[$net getWire] ne "NULL"} {
+    return 0
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    return 0
+  }
+
+  # Longest Metal1 shape along x that holds the first via's pad
+  set metal1 [$tech findLayer Metal1]
+  set vias [lmap name {Via1_XY Via2_YX Via3_XY} {$tech findVia $name}]
+  foreach box [[lindex $vias 0] getBoxes] {
+    if {[$box getTechLayer] eq $metal1} {
+      set half_x [$box xMax]
+      set half_y [$box yMax]
+    }
+  }
+  set shape ""
+  set length 0
+  foreach geometry [$driver getGeometries] {
+    lassign $geometry layer rect
+    if {$layer eq $metal1 && [$rect dx] > $length && [$rect dy] >= 2 * $half_y} {
+      set shape [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      set length [$rect dx]
+    }
+  }
+  if {$shape eq ""} {
+    return 0
+  }
+  lassign $shape x0 y0 x1 y1
+  set x [nearest_track Metal2 getGridX [expr {($x0 + $x1) / 2}] [expr {$x0 + $half_x}] [expr {$x1 - $half_x}]]
+  set y [nearest_track Metal3 getGridY [expr {($y0 + $y1) / 2}] [expr {$y0 + $half_y}] [expr {$y1 - $half_y}]]
+  if {$x eq "" || $y eq ""} {
+    return 0
+  }
+
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  $encoder newPath $metal1 ROUTED
+  $encoder addPoint $x $y
+  $encoder addITerm $driver
+  foreach via $vias {
+    $encoder addTechVia $via
+  }
+  $encoder end
+  return 1
+}
+
 # Routes the nets in the dict touched (name -> net) again, with the release's capacity and layers, then mends
 # antennas; reports carry the prefix given
 proc route_changes {touched prefix} {
@@ -618,6 +688,17 @@ proc route_changes {touched prefix} {
   }
   puts "ECO route: [dict size $touched] nets touched, wires cleared on $cleared"
   global_route -end_incremental -congestion_report_file $reports/${prefix}_congestion.rpt
+
+  # Each ruled net enters its driver at the middle of the pin. The router enters a pin at one place and draws a ruled
+  # net at minimum width over its pins, so in run r16 a trunk that entered its sg13g2_inv_16 driver at one end ran
+  # 5.28 um along the 7.4 um output pin at that width, over the 5 um that the clock check allows.
+  set entered 0
+  dict for {name net} $touched {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      incr entered [enter_driver_middle $net]
+    }
+  }
+  puts "ECO route: $entered ruled nets enter their driver at the middle of its pin"
 
   # Detailed routing from what stands, then antennas; diodes need another pass of the router
   detailed_route -output_drc $reports/${prefix}_drc.rpt -verbose 1
