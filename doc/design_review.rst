@@ -405,7 +405,9 @@ E1 to E4 are the testbench cases written for it, run on release 1.1's RTL
 (run r12). The change's specification and plan were then reviewed before any
 RTL was written, by working concrete cases through them, and findings R1 to
 R13 came from that review. L1 to L6 came from the ECO's layouts and their
-sign-off runs.
+sign-off runs. The walker's map walk was then rebuilt around a register
+that holds one group of 16 minislots (run r17), and that plan was reviewed
+again in the same way before its layout; R14 to R19 came from that review.
 
 .. list-table:: Findings for release 1.2
    :header-rows: 1
@@ -613,3 +615,82 @@ sign-off runs.
        fix named is to route the trunk nets before the other changed nets
        in the ECO's route stage, listed in signoff/pending.
      - own clock check (r16)
+   * - L7
+     - The walk loop of r16 (a 256-bit thermometer decode of the position,
+       the masked priority encoder, the grant comparisons and the next
+       position, some 50 cell stages) kept +0.373 ns at the slow corner.
+       Four RTL variants before it did not reach 0.9 ns: read-start bits
+       with the grant chosen from two candidates (synthesis estimate below
+       r16's), a 256-bit mask register with a prefix tree (65,008 cells,
+       over the ceiling), and a two-level search from the position, in two
+       forms laid out in scratch trials at -0.17 and +0.40 ns.
+     - moderate
+     - The walker keeps the bits not yet read of one group of 16 minislots
+       in a register and loads the next group from registers of the whole
+       map; the map holds read-start bits and the grant comparison runs on
+       the group's bits. A frame's walk starts from the map's first-group
+       registers, a mode change takes two cycles without a read, and the
+       word-by-word walk reads the grant count from a register. Eleven
+       variants in scratch layouts (runs/r17_eco_group_walk.rst).
+     - ECO sign-off slack (r17)
+   * - L8
+     - The incremental route entered a new trunk net's sg13g2_inv_16
+       driver at one end of its 7.4 um output pin and drew the net at
+       minimum width along the pin, as the router does over a ruled net's
+       pins (L6). Routing the trunk nets first gave 5.52 um.
+     - minor
+     - Before detailed routing each ruled net gets a via stack to Metal4 at
+       the middle of its driver's pin, so no run along the pin is longer
+       than half of it (longest 1.44 um in a trial on r16's placement).
+     - own clock check (r17)
+   * - R14
+     - If the walker took the complete flag from the list select while its
+       map came from the register one cycle behind, a map walk could start
+       on a map without its last bit and lose that minislot's cells.
+     - serious if built so
+     - The complete flag is registered with the map, as the plan now
+       states. The first group read at a walk's start comes from registers
+       that load on the same edge as the complete flag.
+     - walk run; reading of the RTL
+   * - R15
+     - A full-mode position past minislot 255 would wrap to 0 and repeat
+       the symbol's reads after a mode switch.
+     - none
+     - A frame is walked only once its grant list is complete, and the
+       full-mode walk goes back to grant 0 at the end of each symbol, so
+       the position never passes the frame's last granted minislot.
+     - reading of the RTL
+   * - R16
+     - At a frame boundary a read of the old frame's map could be issued
+       as the new frame's first read if the start cycle did not block it.
+     - serious if built so
+     - Reads need an active walk, which starts a cycle after the list
+       select changes; the group registers load from the new list's
+       first-group registers in that start cycle.
+     - walk run
+   * - R17
+     - Loader state that survives a core reset in mid-grant could clear the
+       bit of the next frame's first odd minislot or misnumber its grants.
+     - moderate
+     - The previous-item flags and the grant number are cleared by the core
+       domain reset, MBIST's hold included, and the grant number after
+       each close marker.
+     - reset runs of the testbench; walk run
+   * - R18
+     - Loading the first group in a cycle of its own made each frame
+       boundary cost the walk two cycles, against one in release 1.1;
+       with one cell per read and strobes back to back the lead of the
+       queue could run out.
+     - minor
+     - Each map keeps the number and bits of its first group with a set
+       bit, read directly at the walk's start, so a frame boundary costs
+       one cycle as before.
+     - walk run; sustained run (1,380.1 Mb/s)
+   * - R19
+     - Wording: section 2.4 claimed no cycle for every run of minislots
+       without cells, left end markers and the mode switch's cycles out,
+       named the wrong flags as cleared at open and dated the complete
+       flag by the last cell instead of the frame's readiness.
+     - minor
+     - Corrected in section 2.4.
+     - reading

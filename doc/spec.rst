@@ -211,8 +211,8 @@ entry can hold and sends every cell in order.
 
 From release 1.2 the interleaver walks only the minislots that hold data
 cells. A granted minislot holds a cell in some symbol of its frame exactly
-when its data cell count D is not 0 (interface specification, section 4.1).
-A minislot with D = 0 holds no cell in any symbol, and the walk passes over
+when its data cell count D is not 0 (interface specification, section 4.1). A
+minislot with D = 0 holds no cell in any symbol, and the map walk passes over
 any run of them in no cycle, wherever the run lies in the symbol and across
 the symbol boundary.
 
@@ -220,42 +220,69 @@ The loader reads the entry of every granted minislot of a frame, grant by
 grant and ascending, while it loads the frame, and it computes D for each.
 Grants are ascending and never overlap, but they may leave gaps and the first
 may start above minislot 0 (interface specification, section 2.2). The loader
-writes one bit per granted minislot, 1 for D > 0, at the minislot's own
-position in a cell map of 256 bits that belongs to the frame's grant list.
-With three grant lists there are three maps. Each map also keeps the last
-minislot whose bit is 1 and whether there is one. When the loader opens a list
-for a new frame, it clears that list's bits, last minislot and flags in the
-same cycle, so that gaps and the minislots above the frame's last grant read
-0. The bit of the frame's last granted minislot, the last minislot and the
-complete flag load on one clock edge, once the loader's read of that minislot
-(or the close marker of a frame cut short) has passed its entry stage. The
-complete flag is cleared when the interleaver releases the list and by the
-core domain reset, MBIST's hold included.
+writes one bit per granted minislot at the minislot's own position in a cell
+map of 256 bits that belongs to the frame's grant list. The bit is 1 where a
+read of the walk starts: at a minislot with D > 0, except at an odd minislot
+whose even neighbour lies in the same grant and has D > 0, because the read of
+the neighbour covers the whole MAP word. With three grant lists there are
+three maps. Each map also keeps one bit per grant of the list, set when the
+grant holds a set bit of the map, and the number and the bits of its first
+group of 16 minislots with a set bit (below). The loader numbers the grants
+from the grant ends among the items it passes, from 0 after each frame's close
+marker, and it takes an odd minislot as covered by its neighbour when the
+previous item read the even minislot in the same grant, that is, when the
+previous item was a read and not a grant end. Both are cleared by the core
+domain reset, MBIST's hold included. When the loader opens a list for a new
+frame, it clears that list's map bits, grant bits and first group in the same
+cycle, so that gaps and the minislots above the frame's last grant read 0. The
+complete flag loads on the clock edge that writes the bit of the frame's last
+granted minislot, once the loader's read of that minislot has passed its entry
+stage, or on the edge of the close marker of a frame cut short. It is cleared
+when the interleaver releases the list and by the core domain reset.
 
-The walk position is the next minislot not yet read, kept in one register
-for both walk modes. While the map of the frame being walked is complete, a
-priority encoder over the map, masked below the walk position, gives the
-first minislot m at or after it with its bit set. The read covers m and, when
-m is even and m + 1 lies in the same grant, m + 1 as well, so the position
-moves to m + 2 or m + 1. The grant that holds m is the first valid grant of the list whose last
-minislot is at or above m, and gives the read's profile and lanes. The
-position register's loop holds only the mask, the encoder and the equality
-tests of m against the lasts, and the profile selection ends at the request
-register. The map and the grant fields of the walker's list are read from
-registers one cycle behind the list select, since the list changes only at
-the end of a frame's walk and is read no earlier than two cycles later. The read that holds the map's last set minislot
-carries the symbol end, and the walk of the next symbol starts at minislot 0
-in the following cycle. A read is therefore issued only where a minislot
-holds cells in some symbol, and the end of a symbol costs no walk cycle. The
-running minislot base, which adds D over the minislots walked, is exact,
-because every minislot passed over has D = 0.
+While the map of the frame being walked is complete, the walker reads it in 16
+groups of 16 minislots. A 16-bit register holds the bits not yet read of one
+group, the group of the next read, and a 4-bit register its number. Each read
+takes the lowest of these bits as its minislot m. The read covers m and, when
+m is even and m + 1 lies in the same grant, m + 1 as well, whose bit is then
+0. When no bit of the group is left after the read, the next group with a set
+bit is loaded in the same cycle, and after the last set bit of the map the
+first such group, for the next symbol. The read that takes the map's last set
+bit therefore carries the symbol end, and the walk of the next symbol starts
+in the following cycle. In map mode a read is issued only where a minislot
+holds cells in some symbol, apart from the end markers below, and the end of a
+symbol costs no walk cycle. The running minislot base, which adds D over the
+minislots walked, is exact, because every minislot passed over has D = 0.
 
-Before its map is complete the walker reads every word of the frame's grants
-as release 1.1 did. That happens only while the frame still loads, ahead of
-its symbol 0, because a frame is sent only once it is loaded and its map is
-complete before its last cell is written. The walk then goes on in map mode
-from its position. A frame whose map has no set bit is walked as one end
-marker per symbol.
+The grant that holds m gives the read's profile and lanes. A register holds
+the grant of the previous read: grant 0 at the start of each symbol, and where
+the walk changes mode the grant of the position. m lies in that grant when it
+is at or below the grant's last minislot, and otherwise in the first later
+grant that holds a set bit. Both candidates, with their lasts and profiles,
+come from registers, and the comparison with m is made on the group number and
+the group's bits before m is encoded. The map, the grant bits, the complete
+flag, the grant fields and the grant count of the walker's list, the last also
+for the word-by-word walk, are read from registers that load one cycle after
+the list select, which changes on the edge after a frame's last read. The walk
+of the next frame starts in the cycle after that edge and reads the map first
+in the cycle after that. Every term of 256 bits is thus formed from registers
+that do not change during a frame's map walk, and the walk loop holds no
+decoder or priority logic of 256 bits.
+
+A frame whose map is complete when its walk starts takes its first group from
+the map's first-group registers in the start cycle, through a copy of the list
+select that drives only those registers, so the frame boundary costs the one
+walk cycle of release 1.1. Before its map is complete the walker reads every
+word of the frame's grants as release 1.1 did, from the walk position, the
+next minislot not yet read. That happens only while the frame still loads,
+ahead of its symbol 0, because a frame is sent only once it is loaded, and its
+map is complete by then. The walk then goes on in map mode: in two cycles
+without a read the walker loads the position's group, masked below the
+position, and, where no bit of it is left, the next group with a set bit, so
+that the walk's reads wait only on registers. Where no set bit is left in the
+symbol, the walker issues an end marker, a read without lanes that ends the
+symbol. A frame whose map has no set bit is walked as one end marker per
+symbol.
 
 One case keeps a cost. A minislot whose every non-excluded column is a pilot
 column of its pattern p has no cell in a symbol k with T_p[k] = 1, yet has
@@ -273,11 +300,12 @@ write and read logic does not fit under the specification's ceiling of
 such reads.
 
 The map adds 3 x 256 flops without reset, with their write, hold and clear
-logic, three last-minislot registers with their flags, the masked 256-bit
-priority encoder and 16 comparators, about 7,000 cells. The walker issues no
-MAP read for a minislot with D = 0, so the MAP SRAMs' read slots left to the
-loader and the table port only grow, and its peak of one read per cycle is
-that of release 1.1.
+logic, three registers of 16 grant bits and three first groups with their
+flags, and the walker's group registers and lookup. The patched RTL
+synthesizes to about 63,300 cells, about 7,800 more than release 1.1 (run
+r17). The walker issues no MAP read for a minislot with D = 0, so the MAP
+SRAMs' read slots left to the loader and the table port only grow, and its
+peak of one read per cycle is that of release 1.1.
 
 3 Memories
 ==========

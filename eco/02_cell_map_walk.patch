@@ -1,8 +1,10 @@
-Release 1.2 minislot walk: a cell map per grant list written by the loader (one bit per granted minislot,
-1 where D != 0), parallel grant lasts and profiles, and a walker that passes over minislots without cells by a
-masked priority encoder, with the model of the walk. The map and the grant fields of the walker's list are
-registered, so that the list select stays out of the walker's paths. Applied by make to a copy of the sources
-after the testbench patch.
+Release 1.2 minislot walk: a cell map per grant list written by the loader (one bit per granted minislot where a
+read of the walk starts, one bit per grant that holds such a minislot, and the list's first group of 16 minislots
+with a set bit), parallel grant lasts and profiles, and a walker that keeps the bits not yet read of one group of
+16 minislots in a register and takes the lowest of them for each read, with the model of the walk. The map and the
+grant fields of the walker's list are registered, so that the list select stays out of the walker's paths, and the
+grant of each read is chosen between two candidates from registers. Applied by make to a copy of the sources after
+the testbench patch.
 
 diff --git a/design.json b/design.json
 index 7576404..19f6e74 100644
@@ -332,10 +334,10 @@ index 64ba348..095516b 100644
      selftest_dispatch(failures)
      for text in failures[:20]:
 diff --git a/rtl/bit_loader.sv b/rtl/bit_loader.sv
-index 8c9997a..1ccf067 100644
+index 8c9997a..f9c5fb8 100644
 --- a/rtl/bit_loader.sv
 +++ b/rtl/bit_loader.sv
-@@ -39,6 +39,12 @@ module bit_loader #(
+@@ -39,6 +39,13 @@ module bit_loader #(
    output logic [7:0]   grant_last,
    output logic [2:0]   grant_profile,
  
@@ -343,12 +345,13 @@ index 8c9997a..1ccf067 100644
 +  output logic [1:0]   cell_map_list,
 +  output logic [7:0]   cell_map_minislot,
 +  output logic         cell_map_bit,
++  output logic [3:0]   cell_map_grant,
 +  output logic         cell_map_close,
 +
    input  logic         release_valid,
    input  logic [1:0]   release_list,
    input  logic         release_frame,
-@@ -280,6 +286,7 @@ module bit_loader #(
+@@ -280,6 +287,7 @@ module bit_loader #(
    logic [2:0]  pipe_valid_q;
    logic [2:0]  pipe_read_q;
    logic [2:0]  pipe_half_q;
@@ -356,7 +359,7 @@ index 8c9997a..1ccf067 100644
    logic [2:0]  pipe_grant_end_q;
    logic [2:0]  pipe_close_q;
    logic        entry_valid_q;
-@@ -289,6 +296,8 @@ module bit_loader #(
+@@ -289,6 +297,8 @@ module bit_loader #(
    logic [5:0]  entry_cells_q;
    logic        entry_grant_end_q;
    logic        entry_close_q;
@@ -365,17 +368,21 @@ index 8c9997a..1ccf067 100644
    logic [3:0]  loading;
    logic [8:0]  data_cells;
    /* verilator lint_off UNUSEDSIGNAL */
-@@ -299,6 +308,9 @@ module bit_loader #(
+@@ -299,6 +309,13 @@ module bit_loader #(
    logic [8:0]  item_cells_q;
    logic        item_grant_end_q;
    logic        item_close_q;
 +  logic        item_read_q;
 +  logic [7:0]  item_minislot_q;
 +  logic [1:0]  cell_map_list_q;
++  logic [3:0]  cell_map_grant_q;
++  logic        previous_open_q;
++  logic        previous_cells_q;
++  logic        item_has_cells;
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -317,17 +329,24 @@ module bit_loader #(
+@@ -317,17 +334,24 @@ module bit_loader #(
      pipe_half_q      <= {pipe_half_q[1:0], request_half_q};
      pipe_grant_end_q <= {pipe_grant_end_q[1:0], request_grant_end_q};
      pipe_close_q     <= {pipe_close_q[1:0], request_close_q};
@@ -400,27 +407,43 @@ index 8c9997a..1ccf067 100644
    end
  
    // Markers read nothing and carry an empty entry
-@@ -351,6 +370,25 @@ module bit_loader #(
+@@ -351,6 +375,41 @@ module bit_loader #(
      .column_base     (column_base)
    );
  
 +  // ------------------------------------------------------------------
-+  // Cell map write: one bit per granted minislot, D != 0
++  // Cell map write: one bit per granted minislot where a walk read starts
 +  // ------------------------------------------------------------------
 +
-+  // Items reach this stage in frame order, so the list follows the closes
++  // Items reach this stage in frame order, so the list and the grant index follow the closes and grant ends
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
-+      cell_map_list_q <= '0;
-+    end else if (cell_map_close) begin
-+      cell_map_list_q <= (cell_map_list_q == 2'd2) ? 2'd0 : cell_map_list_q + 2'd1;
++      cell_map_list_q  <= '0;
++      cell_map_grant_q <= '0;
++      previous_open_q  <= 1'b0;
++      previous_cells_q <= 1'b0;
++    end else begin
++      if (cell_map_close) begin
++        cell_map_list_q  <= (cell_map_list_q == 2'd2) ? 2'd0 : cell_map_list_q + 2'd1;
++        cell_map_grant_q <= '0;
++      end else if (cell_map_write && item_grant_end_q) begin
++        cell_map_grant_q <= cell_map_grant_q + 4'd1;
++      end
++
++      if (item_valid_q) begin
++        previous_open_q  <= item_read_q & ~item_grant_end_q;
++        previous_cells_q <= item_has_cells;
++      end
 +    end
 +  end
 +
++  // An odd minislot after an even one of its own grant with cells is read with that word, so it starts no read
++  assign item_has_cells    = (item_cells_q != 9'd0);
 +  assign cell_map_write    = item_valid_q & item_read_q;
 +  assign cell_map_list     = cell_map_list_q;
 +  assign cell_map_minislot = item_minislot_q;
-+  assign cell_map_bit      = (item_cells_q != 9'd0);
++  assign cell_map_bit      = item_has_cells & ~(item_minislot_q[0] & previous_open_q & previous_cells_q);
++  assign cell_map_grant    = cell_map_grant_q;
 +  assign cell_map_close    = item_valid_q & item_close_q;
 +
    // ------------------------------------------------------------------
@@ -428,10 +451,10 @@ index 8c9997a..1ccf067 100644
    // ------------------------------------------------------------------
 diff --git a/rtl/cell_map.sv b/rtl/cell_map.sv
 new file mode 100644
-index 0000000..2760c0b
+index 0000000..d0d50b4
 --- /dev/null
 +++ b/rtl/cell_map.sv
-@@ -0,0 +1,122 @@
+@@ -0,0 +1,140 @@
 +// ------------------------------------------------------------------
 +// cell_map.sv  Minislots with data cells, per grant list
 +// ------------------------------------------------------------------
@@ -448,24 +471,30 @@ index 0000000..2760c0b
 +  input  logic [1:0]   write_list,
 +  input  logic [7:0]   write_minislot,
 +  input  logic         write_bit,
++  input  logic [3:0]   write_grant,
 +  input  logic         close,
 +
 +  input  logic         release_valid,
 +  input  logic [1:0]   release_list,
 +
 +  input  logic [1:0]   read_list,
++  input  logic [1:0]   start_list,
 +  output logic [255:0] read_bits,
-+  output logic [7:0]   read_last,
-+  output logic         read_any,
-+  output logic         read_complete
++  output logic [15:0]  read_grants,
++  output logic         read_complete,
++  output logic [15:0]  start_bits,
++  output logic [3:0]   start_group,
++  output logic         start_complete
 +);
 +
 +  localparam int LISTS     = 3;
 +  localparam int MINISLOTS = 256;
 +
 +  logic [255:0] bits_q [LISTS];
-+  logic [7:0]   last_q [LISTS];
-+  logic [2:0]   any_q;
++  logic [15:0]  grants_q [LISTS];
++  logic [15:0]  start_bits_q [LISTS];
++  logic [3:0]   start_group_q [LISTS];
++  logic [2:0]   started_q;
 +  logic [2:0]   complete_q;
 +  logic [2:0]   open;
 +  logic [2:0]   list_write;
@@ -497,22 +526,33 @@ index 0000000..2760c0b
 +    end
 +  end
 +
-+  // Last set minislot, any set bit and the complete flag load on the same edge as the bit
++  // Grants with a set bit, the first group with a set bit and the complete flag load on the same edge as the bit.
++  // Bits are written in ascending order, so the first group's bits are those written while its number is held.
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      for (int list = 0; list < LISTS; list++) begin
-+        last_q[list] <= '0;
++        grants_q[list]      <= '0;
++        start_bits_q[list]  <= '0;
++        start_group_q[list] <= '0;
 +      end
-+      any_q      <= '0;
++      started_q  <= '0;
 +      complete_q <= '0;
 +    end else begin
 +      for (int list = 0; list < LISTS; list++) begin
 +        if (list_write[list] && write_bit) begin
-+          last_q[list] <= write_minislot;
-+          any_q[list]  <= 1'b1;
++          grants_q[list][write_grant] <= 1'b1;
++          if (!started_q[list]) begin
++            start_bits_q[list]  <= 16'd1 << write_minislot[3:0];
++            start_group_q[list] <= write_minislot[7:4];
++            started_q[list]     <= 1'b1;
++          end else if (write_minislot[7:4] == start_group_q[list]) begin
++            start_bits_q[list] <= start_bits_q[list] | (16'd1 << write_minislot[3:0]);
++          end
 +        end else if (open[list]) begin
-+          last_q[list] <= '0;
-+          any_q[list]  <= 1'b0;
++          grants_q[list]      <= '0;
++          start_bits_q[list]  <= '0;
++          start_group_q[list] <= '0;
++          started_q[list]     <= 1'b0;
 +        end
 +
 +        if (list_close[list]) begin
@@ -529,36 +569,37 @@ index 0000000..2760c0b
 +  // list only at the end of a frame's walk and reads the map no earlier than two cycles later,
 +  // and the complete flag is delayed with the bits, so the walk never sees a stale map.
 +  logic [255:0] walk_bits_q;
-+  logic [7:0]   walk_last_q;
-+  logic         walk_any_q;
++  logic [15:0]  walk_grants_q;
 +  logic         walk_complete_q;
 +
 +  always_ff @(posedge clk) begin
-+    walk_bits_q <= bits_q[read_list];
-+    walk_last_q <= last_q[read_list];
++    walk_bits_q   <= bits_q[read_list];
++    walk_grants_q <= grants_q[read_list];
 +  end
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
-+      walk_any_q      <= 1'b0;
 +      walk_complete_q <= 1'b0;
 +    end else begin
-+      walk_any_q      <= any_q[read_list];
 +      walk_complete_q <= complete_q[read_list];
 +    end
 +  end
 +
 +  assign read_bits     = walk_bits_q;
-+  assign read_last     = walk_last_q;
-+  assign read_any      = walk_any_q;
++  assign read_grants   = walk_grants_q;
 +  assign read_complete = walk_complete_q;
++
++  // First group of the walker's list, read without the register stage, for the first read of a frame's map walk
++  assign start_bits     = start_bits_q[start_list];
++  assign start_group    = start_group_q[start_list];
++  assign start_complete = complete_q[start_list];
 +
 +endmodule
 diff --git a/rtl/cell_path.sv b/rtl/cell_path.sv
-index 37fe70b..968abc5 100644
+index 37fe70b..7edf578 100644
 --- a/rtl/cell_path.sv
 +++ b/rtl/cell_path.sv
-@@ -76,6 +76,17 @@ module cell_path (
+@@ -76,6 +76,21 @@ module cell_path (
    logic [7:0]   grant_read_last;
    logic [2:0]   grant_read_profile;
    logic [4:0]   grant_read_count;
@@ -568,15 +609,19 @@ index 37fe70b..968abc5 100644
 +  logic [1:0]   cell_map_list;
 +  logic [7:0]   cell_map_minislot;
 +  logic         cell_map_bit;
++  logic [3:0]   cell_map_grant;
 +  logic         cell_map_close;
 +  logic [255:0] cell_map_bits;
-+  logic [7:0]   cell_map_last;
-+  logic         cell_map_any;
++  logic [15:0]  cell_map_grants;
++  logic [1:0]   cell_map_start_list;
++  logic [15:0]  cell_map_start_bits;
++  logic [3:0]   cell_map_start_group;
++  logic         cell_map_start_complete;
 +  logic         cell_map_complete;
    logic         release_valid;
    logic [1:0]   release_list;
    logic         release_frame;
-@@ -124,6 +135,11 @@ module cell_path (
+@@ -124,6 +139,12 @@ module cell_path (
      .grant_start        (grant_write_start),
      .grant_last         (grant_write_last),
      .grant_profile      (grant_write_profile),
@@ -584,11 +629,12 @@ index 37fe70b..968abc5 100644
 +    .cell_map_list      (cell_map_list),
 +    .cell_map_minislot  (cell_map_minislot),
 +    .cell_map_bit       (cell_map_bit),
++    .cell_map_grant     (cell_map_grant),
 +    .cell_map_close     (cell_map_close),
      .release_valid      (release_valid),
      .release_list       (release_list),
      .release_frame      (release_frame),
-@@ -152,11 +168,33 @@ module cell_path (
+@@ -152,43 +173,78 @@ module cell_path (
      .read_last     (grant_read_last),
      .read_profile  (grant_read_profile),
      .read_count    (grant_read_count),
@@ -609,32 +655,95 @@ index 37fe70b..968abc5 100644
 +    .write_list     (cell_map_list),
 +    .write_minislot (cell_map_minislot),
 +    .write_bit      (cell_map_bit),
++    .write_grant    (cell_map_grant),
 +    .close          (cell_map_close),
 +    .release_valid  (release_valid),
 +    .release_list   (release_list),
 +    .read_list      (grant_read_list),
++    .start_list     (cell_map_start_list),
 +    .read_bits      (cell_map_bits),
-+    .read_last      (cell_map_last),
-+    .read_any       (cell_map_any),
-+    .read_complete  (cell_map_complete)
++    .read_grants    (cell_map_grants),
++    .read_complete  (cell_map_complete),
++    .start_bits     (cell_map_start_bits),
++    .start_group    (cell_map_start_group),
++    .start_complete (cell_map_start_complete)
 +  );
 +
    interleaver u_interleaver (
-     .clk                (clk_core),
-     .rst_n              (rst_core_func_n),
-@@ -177,6 +215,12 @@ module cell_path (
-     .grant_last         (grant_read_last),
-     .grant_profile      (grant_read_profile),
-     .grant_count        (grant_read_count),
-+    .grant_lasts        (grant_read_lasts),
-+    .grant_profiles     (grant_read_profiles),
-+    .cell_map_bits      (cell_map_bits),
-+    .cell_map_last      (cell_map_last),
-+    .cell_map_any       (cell_map_any),
-+    .cell_map_complete  (cell_map_complete),
-     .release_valid      (release_valid),
-     .release_list       (release_list),
-     .release_frame      (release_frame),
+-    .clk                (clk_core),
+-    .rst_n              (rst_core_func_n),
+-    .phy_sym_strobe     (phy_sym_strobe),
+-    .map_req            (ilv_map_req),
+-    .map_addr           (ilv_map_addr),
+-    .map_gnt            (ilv_map_gnt),
+-    .map_rdata          (ilv_map_rdata),
+-    .cfg_sym_count      (cfg_sym_count),
+-    .cfg_pilot_cols     (cfg_pilot_cols),
+-    .cfg_pilot_syms     (cfg_pilot_syms),
+-    .pilot_column_cells (pilot_column_cells),
+-    .frame_listed       (frame_listed),
+-    .frame_loaded       (frame_loaded),
+-    .grant_list         (grant_read_list),
+-    .grant_index        (grant_read_index),
+-    .grant_start        (grant_read_start),
+-    .grant_last         (grant_read_last),
+-    .grant_profile      (grant_read_profile),
+-    .grant_count        (grant_read_count),
+-    .release_valid      (release_valid),
+-    .release_list       (release_list),
+-    .release_frame      (release_frame),
+-    .bound_frame        (bound_frame),
+-    .bound_limit        (bound_limit),
+-    .read_pending       (read_pending),
+-    .read_valid         (read_valid),
+-    .read_frame         (read_frame),
+-    .read_cell          (read_cell),
+-    .cell_taken         (cell_taken),
+-    .ev_underrun        (ev_underrun),
+-    .ev_strobe_overrun  (ev_strobe_overrun)
++    .clk                     (clk_core),
++    .rst_n                   (rst_core_func_n),
++    .phy_sym_strobe          (phy_sym_strobe),
++    .map_req                 (ilv_map_req),
++    .map_addr                (ilv_map_addr),
++    .map_gnt                 (ilv_map_gnt),
++    .map_rdata               (ilv_map_rdata),
++    .cfg_sym_count           (cfg_sym_count),
++    .cfg_pilot_cols          (cfg_pilot_cols),
++    .cfg_pilot_syms          (cfg_pilot_syms),
++    .pilot_column_cells      (pilot_column_cells),
++    .frame_listed            (frame_listed),
++    .frame_loaded            (frame_loaded),
++    .grant_list              (grant_read_list),
++    .start_list              (cell_map_start_list),
++    .grant_index             (grant_read_index),
++    .grant_start             (grant_read_start),
++    .grant_last              (grant_read_last),
++    .grant_profile           (grant_read_profile),
++    .grant_count             (grant_read_count),
++    .grant_lasts             (grant_read_lasts),
++    .grant_profiles          (grant_read_profiles),
++    .cell_map_bits           (cell_map_bits),
++    .cell_map_grants         (cell_map_grants),
++    .cell_map_complete       (cell_map_complete),
++    .cell_map_start_bits     (cell_map_start_bits),
++    .cell_map_start_group    (cell_map_start_group),
++    .cell_map_start_complete (cell_map_start_complete),
++    .release_valid           (release_valid),
++    .release_list            (release_list),
++    .release_frame           (release_frame),
++    .bound_frame             (bound_frame),
++    .bound_limit             (bound_limit),
++    .read_pending            (read_pending),
++    .read_valid              (read_valid),
++    .read_frame              (read_frame),
++    .read_cell               (read_cell),
++    .cell_taken              (cell_taken),
++    .ev_underrun             (ev_underrun),
++    .ev_strobe_overrun       (ev_strobe_overrun)
+   );
+ 
+   frame_buffer u_frame_buffer (
 diff --git a/rtl/frame_grants.sv b/rtl/frame_grants.sv
 index c46a66b..fb54209 100644
 --- a/rtl/frame_grants.sv
@@ -707,10 +816,16 @@ index c46a66b..fb54209 100644
  
  endmodule
 diff --git a/rtl/interleaver.sv b/rtl/interleaver.sv
-index 51a53c1..1198ea1 100644
+index 51a53c1..fb60006 100644
 --- a/rtl/interleaver.sv
 +++ b/rtl/interleaver.sv
-@@ -30,6 +30,13 @@ module interleaver #(
+@@ -25,11 +25,21 @@ module interleaver #(
+   input  logic         frame_loaded,
+ 
+   output logic [1:0]   grant_list,
++  output logic [1:0]   start_list,
+   output logic [3:0]   grant_index,
+   input  logic [7:0]   grant_start,
    input  logic [7:0]   grant_last,
    input  logic [2:0]   grant_profile,
    input  logic [4:0]   grant_count,
@@ -718,67 +833,78 @@ index 51a53c1..1198ea1 100644
 +  input  logic [47:0]  grant_profiles,
 +
 +  input  logic [255:0] cell_map_bits,
-+  input  logic [7:0]   cell_map_last,
-+  input  logic         cell_map_any,
++  input  logic [15:0]  cell_map_grants,
 +  input  logic         cell_map_complete,
++  input  logic [15:0]  cell_map_start_bits,
++  input  logic [3:0]   cell_map_start_group,
++  input  logic         cell_map_start_complete,
  
    output logic         release_valid,
    output logic [1:0]   release_list,
-@@ -72,6 +79,53 @@ module interleaver #(
+@@ -72,6 +82,62 @@ module interleaver #(
      return {1'b0, level_4[0]} + {1'b0, level_4[1]};
    endfunction
  
-+  // Lowest set bit as a tree of pairs
-+  function automatic logic [7:0] first_set(input logic [255:0] value);
-+    logic       found_1 [128];
-+    logic [0:0] index_1 [128];
-+    logic       found_2 [64];
-+    logic [1:0] index_2 [64];
-+    logic       found_3 [32];
-+    logic [2:0] index_3 [32];
-+    logic       found_4 [16];
-+    logic [3:0] index_4 [16];
-+    logic       found_5 [8];
-+    logic [4:0] index_5 [8];
-+    logic       found_6 [4];
-+    logic [5:0] index_6 [4];
-+    logic       found_7 [2];
-+    logic [6:0] index_7 [2];
-+    for (int node = 0; node < 128; node++) begin
-+      found_1[node] = value[2*node] | value[2*node+1];
-+      index_1[node] = ~value[2*node];
++  // Bits below each position that are set
++  function automatic logic [15:0] set_below(input logic [14:0] value);
++    logic [15:0] below;
++    below = {value, 1'b0};
++    for (int step = 0; step < 4; step++) begin
++      for (int bit_index = 0; bit_index < 16; bit_index++) begin
++        if (((bit_index >> step) & 1) == 1) begin
++          below[bit_index] = below[bit_index] | below[((bit_index >> step) << step) - 1];
++        end
++      end
 +    end
-+    for (int node = 0; node < 64; node++) begin
-+      found_2[node] = found_1[2*node] | found_1[2*node+1];
-+      index_2[node] = found_1[2*node] ? {1'b0, index_1[2*node]} : {1'b1, index_1[2*node+1]};
++    return below;
++  endfunction
++
++  // Index of a one-hot bit
++  function automatic logic [3:0] one_hot_index(input logic [15:0] value);
++    logic [3:0] index;
++    index = '0;
++    for (int bit_index = 0; bit_index < 16; bit_index++) begin
++      index = index | (4'(bit_index) & {4{value[bit_index]}});
 +    end
-+    for (int node = 0; node < 32; node++) begin
-+      found_3[node] = found_2[2*node] | found_2[2*node+1];
-+      index_3[node] = found_2[2*node] ? {1'b0, index_2[2*node]} : {1'b1, index_2[2*node+1]};
++    return index;
++  endfunction
++
++  // Sixteen bits of the map selected by a one-hot group
++  function automatic logic [15:0] group_bits(input logic [255:0] map, input logic [15:0] select);
++    logic [15:0] bits;
++    bits = '0;
++    for (int group = 0; group < 16; group++) begin
++      bits = bits | (map[16*group +: 16] & {16{select[group]}});
 +    end
-+    for (int node = 0; node < 16; node++) begin
-+      found_4[node] = found_3[2*node] | found_3[2*node+1];
-+      index_4[node] = found_3[2*node] ? {1'b0, index_3[2*node]} : {1'b1, index_3[2*node+1]};
++    return bits;
++  endfunction
++
++  // A candidate read at or below a minislot: its group lies below, or its first set bit lies at or below the offset
++  function automatic logic at_or_below(input logic [3:0] group, input logic [15:0] bits, input logic [7:0] limit);
++    return (group < limit[7:4]) | ((group == limit[7:4]) & ((bits & (16'hFFFF >> (4'd15 - limit[3:0]))) != 16'd0));
++  endfunction
++
++  // A candidate read at a minislot, from its group and its one-hot first bit
++  function automatic logic equals(input logic [3:0] group, input logic [15:0] first, input logic [7:0] value);
++    return (group == value[7:4]) & first[value[3:0]];
++  endfunction
++
++  // Lowest set bit of a grant mask
++  function automatic logic [3:0] first_grant(input logic [15:0] value);
++    logic [3:0] index;
++    index = '0;
++    for (int grant = 15; grant >= 0; grant--) begin
++      if (value[grant]) begin
++        index = 4'(grant);
++      end
 +    end
-+    for (int node = 0; node < 8; node++) begin
-+      found_5[node] = found_4[2*node] | found_4[2*node+1];
-+      index_5[node] = found_4[2*node] ? {1'b0, index_4[2*node]} : {1'b1, index_4[2*node+1]};
-+    end
-+    for (int node = 0; node < 4; node++) begin
-+      found_6[node] = found_5[2*node] | found_5[2*node+1];
-+      index_6[node] = found_5[2*node] ? {1'b0, index_5[2*node]} : {1'b1, index_5[2*node+1]};
-+    end
-+    for (int node = 0; node < 2; node++) begin
-+      found_7[node] = found_6[2*node] | found_6[2*node+1];
-+      index_7[node] = found_6[2*node] ? {1'b0, index_6[2*node]} : {1'b1, index_6[2*node+1]};
-+    end
-+    return found_7[0] ? {1'b0, index_7[0]} : {1'b1, index_7[1]};
++    return index;
 +  endfunction
 +
    logic [5:0] symbols_q;
    logic [4:0] last_symbol;
  
-@@ -92,6 +146,9 @@ module interleaver #(
+@@ -92,13 +158,18 @@ module interleaver #(
  
    // A frame is walked once its grant list is complete, while it still loads.
    // One MAP word holds minislots 2w and 2w+1, so each read covers both that lie in the grant.
@@ -788,107 +914,220 @@ index 51a53c1..1198ea1 100644
  
    logic [1:0]   fetch_ready_q;
    logic         fetch_active_q;
-@@ -124,6 +181,22 @@ module interleaver #(
+   logic [1:0]   fetch_list_q;
++  logic [1:0]   start_list_q;
+   logic         fetch_frame_q;
+   logic [4:0]   fetch_symbol_q;
+   logic [3:0]   walk_grant_q;
++  logic [4:0]   walk_count_q;
+   logic         walk_first_q;
+   logic [7:0]   walk_minislot_q;
+   logic [7:0]   walk_last_q;
+@@ -124,21 +195,174 @@ module interleaver #(
    logic         lane_high;
    logic         symbol_end;
    logic         frame_end;
 +  logic         walk_end;
 +
 +  logic         sparse_mode;
-+  logic [255:0] sparse_ahead;
 +  logic [7:0]   sparse_minislot;
 +  logic         sparse_found;
-+  logic [15:0]  sparse_grant_valid;
-+  logic [15:0]  sparse_grant_last;
-+  logic [15:0]  sparse_grant_reached;
-+  logic [15:0]  sparse_grant_holds;
++  logic [15:0]  sparse_later;
++  logic [3:0]   sparse_next_grant;
++  logic [7:0]   sparse_current_last;
++  logic [7:0]   sparse_next_last;
++  logic         sparse_in_current;
++  logic [3:0]   sparse_grant;
 +  logic         sparse_split;
 +  logic [2:0]   sparse_profile;
 +  logic         sparse_lane_low;
 +  logic         sparse_lane_high;
 +  logic         sparse_end;
-+  logic [7:0]   sparse_next;
  
    assign request_fire = request_valid_q & map_gnt;
    assign request_free = ~request_valid_q | request_fire;
-@@ -135,7 +208,60 @@ module interleaver #(
+   assign room         = ({1'b0, descriptor_count} + (CNT+2)'(in_flight) + (CNT+2)'(1)) <= (CNT+2)'(DEPTH);
+ 
+   assign fetch_start = ~fetch_active_q & (fetch_ready_q != 2'd0);
+-  assign item_load   = fetch_active_q & request_free & room;
++  assign item_load   = fetch_active_q & request_free & room & ~map_loading;
+   assign grant_end   = (walk_minislot_q[7:1] == walk_last_q[7:1]);
    assign lane_low    = ~walk_minislot_q[0];
    assign lane_high   = walk_minislot_q[0] | ~grant_end | walk_last_q[0];
-   assign symbol_end  = grant_end & ({1'b0, walk_grant_q} == 5'(grant_count - 5'd1));
+-  assign symbol_end  = grant_end & ({1'b0, walk_grant_q} == 5'(grant_count - 5'd1));
 -  assign frame_end   = symbol_end & (fetch_symbol_q == last_symbol);
++  assign symbol_end  = grant_end & ({1'b0, walk_grant_q} == 5'(walk_count_q - 5'd1));
 +  assign walk_end    = sparse_mode ? sparse_end : symbol_end;
 +  assign frame_end   = walk_end & (fetch_symbol_q == last_symbol);
 +
 +  // Sparse walk: first minislot with cells at or after the position
-+  assign sparse_mode     = cell_map_complete;
-+  assign sparse_ahead    = cell_map_bits & ({256{1'b1}} << walk_minislot_q);
-+  assign sparse_minislot = first_set(sparse_ahead);
-+  assign sparse_found    = cell_map_any & (walk_minislot_q <= cell_map_last);
++  assign sparse_mode = cell_map_complete;
++
++  // The map walk keeps the bits not yet read of one group of sixteen minislots, the group of the next read, in a
++  // register. Each read takes the lowest of them; when none is left, the next group with a set bit is loaded in the
++  // same cycle, and after the symbol's last read the first such group. Every 256-bit term comes from the map
++  // register alone, so the walk loop holds no 256-bit decoder or priority logic. A frame whose map is complete
++  // when its walk starts takes its first group from the map's own start registers. Where the walk changes mode,
++  // two cycles without a read load the position's group and, where none of its bits is left, the next group with
++  // one, so that reads wait only on registers.
++  logic [15:0] walk_bits_left_q;
++  logic [3:0]  walk_group_q;
++  logic        walk_group_valid_q;
++  logic        walk_group_loaded_q;
++  logic [15:0] group_any;
++  logic [15:0] group_above;
++  logic [15:0] later_groups;
++  logic [15:0] next_group;
++  logic [15:0] first_group;
++  logic [15:0] load_group;
++  logic [15:0] load_bits;
++  logic [15:0] bits_first;
++  logic [15:0] bits_above;
++  logic        bits_any;
++  logic        bits_remain;
++  logic        later_any;
++  logic        map_loading;
++
++  always_comb begin
++    for (int group = 0; group < 16; group++) begin
++      group_any[group] = |cell_map_bits[16*group +: 16];
++    end
++  end
++
++  assign group_above  = 16'hFFFE << walk_group_q;
++  assign later_groups = group_any & group_above;
++  assign later_any    = (later_groups != 16'd0);
++  assign next_group   = later_groups & ~set_below(later_groups[14:0]);
++  assign first_group  = group_any & ~set_below(group_any[14:0]);
++
++  assign bits_any    = (walk_bits_left_q != 16'd0);
++  assign bits_above  = set_below(walk_bits_left_q[14:0]);
++  assign bits_first  = walk_bits_left_q & ~bits_above;
++  assign bits_remain = ((walk_bits_left_q & bits_above) != 16'd0);
++
++  // Group to load: the position's group, the next group with a set bit, or the first one for a new symbol
++  assign load_group = !walk_group_loaded_q ? (16'd1 << walk_minislot_q[7:4])
++                    : later_any            ? next_group
++                    :                        first_group;
++  assign load_bits  = group_bits(cell_map_bits, load_group);
++
++  assign map_loading = sparse_mode & ~walk_group_valid_q;
++
++  assign sparse_found    = bits_any;
++  assign sparse_minislot = {walk_group_q, one_hot_index(bits_first)};
++
++  // At the walk's start the list select already names the new list, so its start registers are read directly,
++  // through a copy of the select that drives only them and stays out of the map's select tree
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      walk_group_valid_q  <= 1'b0;
++      walk_group_loaded_q <= 1'b0;
++    end else if (fetch_start) begin
++      walk_group_valid_q  <= cell_map_start_complete;
++      walk_group_loaded_q <= cell_map_start_complete;
++    end else if (!sparse_mode) begin
++      walk_group_valid_q  <= 1'b0;
++      walk_group_loaded_q <= 1'b0;
++    end else if (fetch_active_q) begin
++      walk_group_valid_q  <= walk_group_loaded_q;
++      walk_group_loaded_q <= 1'b1;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (fetch_start) begin
++      walk_bits_left_q <= cell_map_start_bits;
++      walk_group_q     <= cell_map_start_group;
++    end else if (fetch_active_q && map_loading && !walk_group_loaded_q) begin
++      walk_bits_left_q <= load_bits & (16'hFFFF << walk_minislot_q[3:0]);
++      walk_group_q     <= walk_minislot_q[7:4];
++    end else if (fetch_active_q && map_loading && !bits_any && later_any) begin
++      walk_bits_left_q <= load_bits;
++      walk_group_q     <= one_hot_index(load_group);
++    end else if (item_load && sparse_mode) begin
++      if (bits_remain) begin
++        walk_bits_left_q <= walk_bits_left_q & bits_above;
++      end else begin
++        walk_bits_left_q <= load_bits;
++        walk_group_q     <= one_hot_index(load_group);
++      end
++    end
++  end
 +
 +  // Grant fields of the walker's list, one cycle behind its select like the cell map, so that the list
 +  // select stays out of the lookup. The list changes only at the end of a frame's walk.
 +  logic [127:0] sparse_lasts_q;
 +  logic [47:0]  sparse_profiles_q;
-+  logic [4:0]   sparse_count_q;
-+
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      sparse_count_q <= '0;
-+    end else begin
-+      sparse_count_q <= grant_count;
-+    end
-+  end
 +
 +  always_ff @(posedge clk) begin
 +    sparse_lasts_q    <= grant_lasts;
 +    sparse_profiles_q <= grant_profiles;
 +  end
 +
-+  // Grants of the list, ascending: the first whose last is at or above the minislot holds it
-+  always_comb begin
-+    for (int index = 0; index < 16; index++) begin
-+      sparse_grant_valid[index]   = (5'(index) < sparse_count_q);
-+      sparse_grant_last[index]    = sparse_grant_valid[index] & (sparse_lasts_q[8*index +: 8] == sparse_minislot);
-+      sparse_grant_reached[index] = sparse_grant_valid[index] & (sparse_lasts_q[8*index +: 8] >= sparse_minislot);
++  // The grant count of the walker's list, registered like the grant fields for the word-by-word walk's symbol end
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      walk_count_q <= '0;
++    end else begin
++      walk_count_q <= grant_count;
 +    end
 +  end
 +
-+  assign sparse_grant_holds = sparse_grant_reached & ~{sparse_grant_reached[14:0], 1'b0};
++  // Grant of the read: walk_grant_q holds the grant of the last read, or the grant of the position, and a minislot
++  // beyond that grant's last lies in the first later grant with a set bit. Both candidates come from registers.
++  assign sparse_later        = cell_map_grants & ~((16'd2 << walk_grant_q) - 16'd1);
++  assign sparse_next_grant   = first_grant(sparse_later);
++  assign sparse_current_last = sparse_lasts_q[8*walk_grant_q +: 8];
++  assign sparse_next_last    = sparse_lasts_q[8*sparse_next_grant +: 8];
 +
-+  always_comb begin
-+    sparse_profile = '0;
-+    for (int index = 0; index < 16; index++) begin
-+      sparse_profile = sparse_profile | (sparse_profiles_q[3*index +: 3] & {3{sparse_grant_holds[index]}});
-+    end
-+  end
++  assign sparse_in_current = at_or_below(walk_group_q, walk_bits_left_q, sparse_current_last);
++  assign sparse_grant      = sparse_in_current ? walk_grant_q : sparse_next_grant;
++  assign sparse_profile    = sparse_in_current ? sparse_profiles_q[3*walk_grant_q +: 3]
++                                               : sparse_profiles_q[3*sparse_next_grant +: 3];
 +
 +  // An even minislot that ends its grant leaves the odd one to the next grant
-+  assign sparse_split     = ~sparse_minislot[0] & (sparse_grant_last != 16'd0);
++  assign sparse_split     = ~sparse_minislot[0]
++                          & (sparse_in_current ? equals(walk_group_q, bits_first, sparse_current_last)
++                                               : equals(walk_group_q, bits_first, sparse_next_last));
 +  assign sparse_lane_low  = sparse_found & ~sparse_minislot[0];
 +  assign sparse_lane_high = sparse_found & ~sparse_split;
-+  assign sparse_end       = ~sparse_found
-+                       | (cell_map_last == sparse_minislot)
-+                       | (~sparse_minislot[0] & ~sparse_split & (cell_map_last == {sparse_minislot[7:1], 1'b1}));
-+  assign sparse_next      = sparse_split ? {sparse_minislot[7:1], 1'b1} : {sparse_minislot[7:1] + 7'd1, 1'b0};
++
++  // The read of the map's last set bit ends the symbol, and so does an end marker when no bit is left
++  assign sparse_end       = ~bits_remain & ~later_any;
  
    // Next grant of the list, or grant 0 for a new symbol
    assign grant_list  = fetch_list_q;
-@@ -170,6 +296,14 @@ module interleaver #(
++  assign start_list  = start_list_q;
+   assign grant_index = (fetch_active_q && !symbol_end) ? walk_grant_q + 4'd1 : 4'd0;
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+@@ -146,6 +370,7 @@ module interleaver #(
+       fetch_ready_q   <= '0;
+       fetch_active_q  <= 1'b0;
+       fetch_list_q    <= '0;
++      start_list_q    <= '0;
+       fetch_frame_q   <= 1'b0;
+       fetch_symbol_q  <= '0;
+       walk_grant_q    <= '0;
+@@ -169,7 +394,17 @@ module interleaver #(
+         if (frame_end) begin
            fetch_active_q <= 1'b0;
            fetch_list_q   <= (fetch_list_q == 2'd2) ? 2'd0 : fetch_list_q + 2'd1;
++          start_list_q   <= (start_list_q == 2'd2) ? 2'd0 : start_list_q + 2'd1;
            fetch_frame_q  <= ~fetch_frame_q;
 +        end else if (sparse_mode) begin
 +          walk_first_q <= sparse_end;
 +          if (sparse_end) begin
++            walk_grant_q    <= '0;
 +            walk_minislot_q <= '0;
 +            fetch_symbol_q  <= fetch_symbol_q + 5'd1;
 +          end else begin
-+            walk_minislot_q <= sparse_next;
++            walk_grant_q <= sparse_grant;
 +          end
          end else if (grant_end) begin
            walk_grant_q    <= grant_index;
            walk_first_q    <= symbol_end;
-@@ -196,12 +330,17 @@ module interleaver #(
+@@ -196,12 +431,17 @@ module interleaver #(
  
    always_ff @(posedge clk) begin
      if (item_load) begin
