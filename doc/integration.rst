@@ -187,8 +187,8 @@ strobe latency when the strobes come back to back.
 5.2 Runs of minislots without cells in release 1.2
 --------------------------------------------------
 
-Release 1.2, a functional ECO on release 1.1 that is not signed off yet
-(README), withdraws the rule for most frames. With it the MAC driver need not
+Release 1.2, a functional ECO on release 1.1 that is not signed off
+(README, run r17), withdraws the rule for most frames. With it the MAC driver need not
 refuse a frame for runs of minislots without data cells. Its interleaver
 reads only the MAP words of minislots that hold a data cell in some symbol of
 the frame (D > 0), so a run of granted minislots with loading 0 or 13 to 15,
@@ -378,8 +378,9 @@ the chip margin, so the chip needs no margin of its own for the models.
 
 The views of release 1.2's ECO layout are built the same way by ``make
 eco-views`` into build/eco/views, and its LEF abstract and Liberty models are
-kept under views/eco. They belong to a layout that is not signed off
-(README) and are not for integration yet.
+kept under views/eco, which the ECO's sign-off configuration compares with
+the built ones, as the release's configuration does for views/. They belong
+to a layout that is not signed off (README, section 10).
 
 The SDC views hold each mode's constraints as the timer resolved them at the
 slow corner, with every budget referred to the register clock pin nearest the
@@ -414,12 +415,15 @@ following changes apply, and nothing else at the boundary changed.
                        so the block needs no Activ fill from the chip
    ==================  ======================================================
 
-10 Release 1.2 in progress
-==========================
+10 Changes in release 1.2
+=========================
 
-Release 1.2 is a functional ECO on release 1.1's routed database and is not
-made yet (README). For chip integration it changes the following items, and
-nothing else at the boundary.
+Release 1.2 is a functional ECO on release 1.1's routed database, built by
+run r17. It is not signed off: its sign-off ends OPEN on the testbench's walk
+run, whose symbols that open with reads of pilot-only minislots send their
+first cell late (section 5.2), and on the checks that need that run (README).
+Every layout check passes. For chip integration it changes the following
+items, and nothing else at the boundary.
 
 .. table:: Changes from release 1.1 to release 1.2
 
@@ -436,14 +440,18 @@ nothing else at the boundary.
    Views               views/eco, rebuilt from the ECO layout
    Timing models       rebuilt; phy_cell_ready's hold check reads up to
                        22.4 ps less slack than the block (section 8), every
-                       other port within 4.2 ps (runs r15 and r16)
+                       other port within 4.0 ps (run r17)
+   Setup margin        +0.981 ns at the slow corner in func and mbist
+                       (release 1.1: +1.008 ns), above the specification's
+                       0.9 ns kept for the chip's OCV and clock tree
    Clocks              the clk_core tree has a subtree for the new flops
                        from a tap on the entry buffer's net; its arrivals at
-                       the slow corner span 1.533 to 1.880 ns (run r16)
-   Supply              no change to the grid; 88.2 mW in the peak window
-                       against 79.2 mW, and a static drop of 9.00 mV (VDD)
-                       and 7.28 mV (VSS) at 1.25 times that (run r16)
+                       the slow corner span 1.529 to 1.866 ns, skew 0.337 ns
+                       (run r17)
+   Supply              no change to the grid; 88.8 mW in the peak window
+                       against 79.2 mW, and a static drop of 9.05 mV (VDD)
+                       and 7.31 mV (VSS) at 1.25 times that (run r17)
    Activ density       35.72% global, over the kit's 35% (release 1.1:
-                       35.45%); the ECO took out 6,684 of the 68,189 decap
-                       cells, and its new cells bring more Activ (run r16)
+                       35.45%); the ECO took out 7,040 of the 68,189 decap
+                       cells, and its new cells bring more Activ (run r17)
    ==================  ======================================================

@@ -586,8 +586,9 @@ driver get a buffer of their own beside that driver, so that release paths
 keep their wire. Setup is repaired to 1.6 ns on placement estimates and to
 1.2 ns on the router's extraction, the 0.9 ns above plus what legalization,
 routing and sign-off's extraction took from the new logic in runs r15 and
-r16. In r16 this left +0.373 ns on the new walk loop, which is open
-(signoff/pending).
+r16. The walk loop itself must also be short: with a 256-bit priority
+encoder in the loop, r16 kept +0.373 ns, and the walk in groups of 16
+minislots of section 2.4 keeps +0.981 ns in run r17.
 
 7 Floorplan
 ===========

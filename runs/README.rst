@@ -58,6 +58,12 @@ decided something is listed after the table.
                   release                                                   route              OPEN (walk run); release
                   run                                                                          run FAIL; own clock check
                                                                                                fails on one trunk taper
+   r17   df37e9c  ECO,        +0.98 / +0.98   +1.600    0.00      +0.090    261 gcells  0      walk in groups of 16
+                  sign-off,                                                 at ECO             minislots: 1,403 flops and
+                  release                                                   route              8,488 gates added, 1,766
+                  1.2                                                                          cells removed; SIGNOFF
+                                                                                               OPEN (walk run); every own
+                                                                                               check passes
    ====  =======  ==========  ==============  ========  ========  ========  ==========  =====  ==========================
 
 RTL freeze
@@ -111,10 +117,16 @@ Records
   seven trials; setup from +0.246 to +0.373 ns and from 190 to 23 endpoints
   under 0.9 ns; the sign-off and release runs, the own checks, the extra
   and density DRC, and ``make signoff`` from a clean checkout.
+- ``r17_eco_group_walk.rst``: release 1.2, the fourth ECO layout, with the
+  walk rebuilt around a register of 16 minislots after eleven variants and
+  the new trunks entered at the middle of their drivers' pins; setup from
+  +0.373 to +0.981 ns, every own check passes, sign-off OPEN on the walk
+  run; the release run, the extra and density DRC, and ``make signoff`` from
+  a clean checkout.
 
 ``signoff.csv`` holds the main figures that the command's record check holds
 later runs to. It is written by the sign-off command's ``--record`` option,
 from the checks bench, size, placement, routing, power, slack, sdc,
 constrained and exceptions; it now holds the figures of r11's build (commit
-300c65e) for release 1.1's configuration and those of r16's build (commit
-4421786) for the ECO's.
+300c65e) for release 1.1's configuration and those of r17's build (commit
+df37e9c) for the ECO's.

@@ -9,16 +9,39 @@ frequency-interleaved order, one cell per cycle of the 115 MHz core clock. It
 is one flat block, `cwmb`, in IHP SG13G2 with 14 SRAM macros, signed off for
 supply electromigration.
 
-![Routed cwmb block of run r11 (commit 300c65e, release 1.1): SRAMs, power grid and signal routing](doc/images/cwmb_routed.png)
+![Routed ECO layout of release 1.2, run r17](doc/images/cwmb_eco_routed.png)
 
-*The routed block of run r11, commit 300c65e (release 1.1), with its decap
-and filler cells, drawn by `make images-final` (flow/images_routed.tcl) from
-the final DEF. The eight FB SRAMs sit in the south-east, the four MAP SRAMs in
-the north-east corner, ING and ACC on the north edge, and the TopMetal1 and
-TopMetal2 straps run over the whole block. Metal fill is added only in the
-GDS, so it is not drawn here.*
+*The layout of release 1.2, run r17, a functional ECO on release 1.1's
+routed database, drawn by `make eco-images` (flow/images_routed.tcl) from
+the ECO's final DEF with its decap and filler cells. The eight FB SRAMs sit
+in the south-east, the four MAP SRAMs in the north-east corner, ING and ACC
+on the north edge, and the ECO's new cells, 8,488 gates and 1,403 flops, in
+the patch between them north of the FB block. The TopMetal1 and TopMetal2
+straps run over the whole block. Metal fill is added only in the GDS, so it
+is not drawn here.*
 
 ## Release
+
+**Release 1.2** is run r17. It is a functional ECO on release 1.1's routed
+database that takes the band rule away for minislots without data cells
+(specification, section 2.4): the patches in eco/, which make applies to a
+copy of the sources, the ECO's own stages (`make eco`, tools/eco.mk,
+flow/eco_*), its views under views/eco and its sign-off configuration
+(signoff/cwmb_eco.toml). **Release 1.2 is not signed off.** Its sign-off
+ends SIGNOFF OPEN, 26 checks passed: the testbench's walk run still fails
+where a symbol opens with reads of pilot-only minislots, which the walker
+must read for the running base (first cells up to 126 cycles after their
+strobes), and coverage, mutants, the gate-level runs and the ECO's goals
+need that run to pass. Every layout check of the sign-off command passes,
+and so does every own check, the specification's 0.9 ns setup margin
+(+0.981 ns) and the clock trunks' width included
+([runs/r17_eco_group_walk.rst](runs/r17_eco_group_walk.rst)). It is made
+from the best routed database of the ECO, with its open items listed in
+[signoff/pending](signoff/pending), for integration that needs frames
+beyond release 1.1's band rule; what changed for integration is listed in
+the integration notes, section 10. It is rebuilt by checking out its commit
+and running `make signoff` in an empty build folder, which builds and signs
+off release 1.1's database and then builds and signs off the ECO.
 
 **Release 1.1** is commit 300c65e, signed off by run r11: a whole `make
 signoff` on a clean checkout of that commit with an empty build folder
@@ -32,37 +55,18 @@ output holds no marker between two SRAMs, the grid holds the supply EM east
 of the ACC to the level of the rest of the core, an entry buffer drives each
 clock tree, and decap cells bring the global Activ density over the kit's 35%.
 What changed for integration is listed in the integration notes, section 9
-([runs/r11_release_1_1.rst](runs/r11_release_1_1.rst)). It is rebuilt by
-checking out commit 300c65e and running `make signoff` in an empty build
-folder. Later commits rebuild the same routed database: `make signoff` on
-clean checkouts of commits 8287544 and f4ffc83 (run r15) built it with the
-DEF of r11 and signed it off again (`SIGNOFF PASS cwmb: 31 passed`, every
-own check passed), and so did a clean checkout of c116b1e (run r16; 30
-passed, the lock check not applicable in a clone without the locked limits
-beside it).
+([runs/r11_release_1_1.rst](runs/r11_release_1_1.rst)). It stays the
+signed-off release. It is rebuilt by checking out commit 300c65e and running
+`make signoff` in an empty build folder. Later commits leave its RTL, scripts
+and checks as they are and rebuild the same routed database: `make signoff`
+on clean checkouts of commits 8287544 and f4ffc83 (run r15) and c116b1e (run
+r16) built it with the DEF of r11 and signed it off again.
 
 **Release 1.0** is commit 789aec6, signed off by run r09
 ([runs/r09_release.rst](runs/r09_release.rst)), and is rebuilt the same way
 from its own commit. A clone holds no tags; `git tag v1.0 789aec6` and `git
-tag v1.1 300c65e` name the two releases locally.
-
-**Release 1.2 is not made.** It is a functional ECO on release 1.1's routed
-database that removes the band rule for minislots without data cells
-(specification, section 2.4): the patches in eco/, which make applies to a
-copy of the sources, the ECO's own stages (`make eco`, tools/eco.mk,
-flow/eco_*), its views under views/eco and its sign-off configuration
-(signoff/cwmb_eco.toml). Its latest layout, run r16 (commit 4421786),
-passes every layout check of the sign-off command and every own check but
-one, the clock check's trunk width, where one new clock net tapers for
-5.28 um against the 5 um allowed
-([runs/r16_eco_setup_margin.rst](runs/r16_eco_setup_margin.rst)); run r15
-([runs/r15_eco_signoff.rst](runs/r15_eco_signoff.rst)) was the layout
-before it. The sign-off ends OPEN, not PASS: the walk run still fails where
-symbols open with reads of pilot-only minislots, and coverage, mutants, the
-gate-level runs and the ECO's goals need that run to pass. Commits after release 1.1
-leave release 1.1's RTL, scripts and checks as they are, so that make still
-builds its routed database exactly (r15 and r16 rebuilt it with the DEF of r11), and
-`make signoff` signs off that database and then the ECO.
+tag v1.1 300c65e` name the two signed-off releases locally, and `git tag
+v1.2` with release 1.2's commit names that one.
 
 ## Status
 
@@ -82,42 +86,41 @@ patterns and exclusion-band rules could not be read here, so the block's own
 rules stand in for them (specification, section 2.3).
 
 Release 1.2, the ECO that removes the band rule for minislots without data
-cells, is **not signed off** (runs r15 and r16). On its RTL the walk run shows no idle
+cells, is **not signed off** (run r17). On its RTL the walk run shows no idle
 cycle inside any symbol where release 1.1 had 100, and every first cell at the
 fixed latency, except where a symbol opens with reads of pilot-only minislots
 (first cells up to 126 cycles late), which the walker must still read for the
 running base; passing over them needs a frame base for every MAP word, 4,992
 flops, which the 64,000-cell ceiling does not leave room for. Its layout
-(run r16) meets hold at every corner but keeps only +0.373 ns of setup at
-the slow corner, short of the specification's 0.9 ns margin (section 6.4),
-on 23 endpoints of the walk logic (r15: +0.246 ns on 190); equiv proves all
-11,830 registers, and the frozen layout, pins, power, IR, EM, DRC, LVS,
-scan, reset, MBIST and views checks pass, while the own clock check fails on
-one tapered trunk net. The open items are listed in
+meets every layout check of the sign-off command and every own check: setup
++0.981 ns at the slow corner, above the specification's 0.9 ns margin
+(section 6.4; r16: +0.373 ns), after the walk was rebuilt around a register
+of 16 minislots, and every clock trunk at twice minimum width, after the ECO
+route entered the new trunks' drivers at the middle of their pins (r16: one
+trunk tapered for 5.28 um). The open items are listed in
 [signoff/pending](signoff/pending).
 
 | Release 1.2 target (ECO) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Idle cycles inside a symbol | none | 0 in every case of the walk run (release 1.1's RTL: 100) | r12 (5781b7f with eco/01), r15 (8287544), r16 (4421786) | met |
-| Strobe to first cell | <= 8 cycles | 5 in band_strict and band_random; up to 126 where symbols open with pilot-only reads | r15 (8287544), r16 (4421786) | open |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 passed (lock not applicable in the clone); open: bench, coverage, mutants, gatesim, goals | r16, c116b1e (clean checkout, same DEF as 4421786) | open |
-| `make signoff`, clean checkout | SIGNOFF PASS for both layouts | release 1.1: SIGNOFF PASS, 30 passed, every own check passes; ECO: SIGNOFF OPEN, 26 passed (record included), every own check passes but the clock check's trunk width | r16, c116b1e | open |
-| Release run | SIGNOFF PASS with --release | SIGNOFF FAIL, 27 passed; failed: bench, coverage, mutants, gatesim, goals (record and rebuilt pass) | r16, 4421786 | open |
-| Frozen layout | pins, order, outline, ports, placement, clock tree kept | 7 of 7; 1,720 cells removed, 1,282 flops and 200 clock buffers added, as listed | r16, 4421786 | met |
-| ECO record | cells added, removed, resized, moved; nets rerouted | 12,953, 1,720, 0, 0; 18,329 (r15: 12,075, 1,720, 0, 0; 17,314) | r16, 4421786 | recorded |
-| Setup, slow corner | >= +0.9 ns in func and mbist (specification, section 6.4) | +0.373 ns in func and mbist, 23 endpoints of the walk logic under 0.9 ns (r15: +0.246 ns, 190 endpoints; release 1.1: +1.008 ns) | r16, 4421786 | open |
-| Hold | >= 0 | +0.088 ns at the fast corner | r16, 4421786 | met |
-| Equivalence to the patched synthesis | proved | 6 of 6, 11,830 of 11,830 registers | r16, 4421786 | met |
-| Netlist against the patched RTL | proved | 7 of 7; 85 of 39,041 points on random cycles, as in release 1.1 | r16, 4421786 | met, not a full proof |
-| Scan chains | 8, within 10% | 8 of 1,468 or 1,469 flops, shift simulation passes | r16, 4421786 | met |
-| Clocks (own check) | insertion <= 3.0 ns, skew <= 0.6 ns, trunks wide | 1.88 ns, 0.347 ns (clk_core, slow); one new trunk net tapered for 5.28 um on Metal3, over the 5 um allowed (r15: none) | r16, 4421786 | open |
-| Pins | release 1.0's places | 116 of 116 (own views check) | r16, 4421786 | met |
-| Peak power | measured | 88.2 mW in the peak window (release 1.1: 79.2 mW) | r16, 4421786 | measured |
-| IR drop, EM | 24 mV, 60% share | 9.00 / 7.28 mV at 1.25 x; worst EM 68.1% of the share (VDD), 42.4% (VSS) | r16, 4421786 | met |
-| DRC, extra rules and density | no marker | no marker; global Activ density 35.72% (release 1.1: 35.45%) | r16, 4421786 | met |
-| Raw deck output between macros | no marker | 0 markers in every deck, none inside, between or at the edge of the 14 SRAMs | r16, 4421786 | met |
-| Main DRC, LVS, routing | clean | pass, 13 of 13, 6 of 6 | r16, 4421786 | met |
-| Size | 64,000 ceiling | 63,406 synthesized, 58,668 without buffers and ties | r16, 4421786 | met |
+| Idle cycles inside a symbol | none | 0 in every case of the walk run (release 1.1's RTL: 100) | r12 (5781b7f with eco/01), r17 (df37e9c) | met |
+| Strobe to first cell | <= 8 cycles | 5 in band_strict and band_random; up to 126 where symbols open with pilot-only reads | r17, df37e9c | open |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 passed; open: bench, coverage, mutants, gatesim, goals | r17, df37e9c | open |
+| Frozen layout | pins, order, outline, ports, placement, clock tree kept | 7 of 7; 1,766 cells removed, 1,403 flops and 222 clock buffers added, as listed | r17, df37e9c | met |
+| ECO record | cells added, removed, resized, moved; nets rerouted | 13,201, 1,766, 0, 0; 18,888 (r16: 12,953, 1,720, 0, 0; 18,329) | r17, df37e9c | recorded |
+| Setup, slow corner | >= +0.9 ns in func and mbist (specification, section 6.4) | +0.981 ns in func and mbist, no endpoint under 0.9 ns (r16: +0.373 ns, 23 endpoints; release 1.1: +1.008 ns) | r17, df37e9c | met |
+| Hold | >= 0 | +0.090 ns at the fast corner | r17, df37e9c | met |
+| Equivalence to the patched synthesis | proved | 6 of 6, 11,951 of 11,951 registers | r17, df37e9c | met |
+| Netlist against the patched RTL | proved | 7 of 7; 86 of 39,404 points on random cycles, as in release 1.1 | r17, df37e9c | met, not a full proof |
+| Scan chains | 8, within 10% | 8 of 1,483 or 1,484 flops, shift simulation passes | r17, df37e9c | met |
+| Clocks (own check) | insertion <= 3.0 ns, skew <= 0.6 ns, trunks wide | 1.866 ns, 0.337 ns (clk_core, slow); every trunk net at twice minimum width (r16: one tapered for 5.28 um) | r17, df37e9c | met |
+| Pins | release 1.0's places | 116 of 116 (own views check) | r17, df37e9c | met |
+| Peak power | measured | 88.8 mW in the peak window (release 1.1: 79.2 mW) | r17, df37e9c | measured |
+| IR drop, EM | 24 mV, 60% share | 9.05 / 7.31 mV at 1.25 x; worst EM 68.1% of the share (VDD), 42.5% (VSS) | r17, df37e9c | met |
+| DRC, extra rules and density | no marker | no marker; global Activ density 35.72% (release 1.1: 35.45%) | r17, df37e9c | met |
+| Raw deck output between macros | no marker | 0 markers in every deck, none inside, between or at the edge of the 14 SRAMs | r17, df37e9c | met |
+| Main DRC, LVS, routing | clean | pass, 13 of 13, 6 of 6 | r17, df37e9c | met |
+| Liberty models against sign-off | within a few ps | phy_cell_ready hold 12.7, 22.4 and 16.3 ps pessimistic (slow, typical, fast); every other port within 4.0 ps | r17, df37e9c | met but one hold check, listed |
+| Size | 64,000 ceiling | 63,259 synthesized | r17, df37e9c | met |
 
 Not run: power and drop in scan shift, a glitch-aware power figure, and the
 chip-level flat timing that the hold margin is kept for.
@@ -140,16 +143,15 @@ test_tck entry buffers have their near edge within 4 um of the pin, but their
 input pins lie 20.2 and 16.4 um from the pin centres inside the wide
 sg13g2_buf_16; and the own checks rebuild the Liberty views once more
 although nothing they read has changed (the rebuilt files are equal, which
-the sign-off rebuilt check confirms). The ECO layout keeps
-+0.373 ns of setup at the slow corner, short of the 0.9 ns that the
-specification (section 6.4) keeps for the chip's OCV and clock tree, on a
-walk loop that the ECO's synthesis met with 0.06 ns to spare (listed in
-signoff/pending); one of its new clock trunk nets tapers for 5.28 um
-(listed); and its new cells were placed up to 1,408 um from the centre of
-the release pins they connect to (median 64 um). Since run r16 a buffer
-beside each release driver takes over new loads more than 30 um away, so
-that the release paths keep their wire; the placement itself was not
-looked into further. Release 1.0 kept the
+the sign-off rebuilt check confirms). In the ECO layout of r16 the new
+cells were placed up to 1,408 um from the centre of the release pins they
+connect to (median 64 um); since then a buffer beside each release driver
+takes over new loads more than 30 um away, so that the release paths keep
+their wire, and the placement itself was not looked into further, nor
+measured again in r17. The ECO's setup margin rests on eleven walk variants
+whose worst slack in scratch layouts ranged from -0.17 to +1.01 ns with the
+same repair settings (runs/r17_eco_group_walk.rst), so a later change of the
+patch can move it by a few tenths of a nanosecond. Release 1.0 kept the
 strobe register up to 830 um and the PHY output registers about 190 um from
 their pins, against the specification's section 6.2; release 1.1 places them
 beside their pins.
@@ -215,7 +217,9 @@ with the run and commit that measured it. The runs are recorded in
 *Static drop of VDD and VSS at the peak window of the sustained run, run r11
 (commit 300c65e, release 1.1), drawn by `make power-report`
 (flow/power_report.py) from the sign-off command's IR output. The ten north
-taps are marked on the top edge.*
+taps are marked on the top edge. Release 1.2's drop and current density
+(run r17, 9.05 and 7.31 mV at 1.25 times its peak) are in the table above;
+their pictures were not drawn.*
 
 ![Current density at 1.25 times peak, run r11](doc/images/cwmb_em_peak.png)
 
@@ -229,23 +233,19 @@ marked on the placed cells (`make images-final`): 93 tracks on 82 edges at
 the last global route of the route stage, at the mouths of the channels
 between the SRAMs, all resolved by detailed routing.*
 
-![Routed ECO layout of release 1.2, run r16](doc/images/cwmb_eco_routed.png)
+![Routed cwmb block of run r11 (commit 300c65e, release 1.1): SRAMs, power grid and signal routing](doc/images/cwmb_routed.png)
 
-*The ECO layout of run r16 (commit 4421786, release 1.2, not
-signed off), drawn by `make eco-images` with the release's picture script
-from the ECO's final DEF. The new cells, 8,606 gates and 1,282 flops, sit in
-the patch between the ING, ACC and MAP SRAMs north of the FB block; the
-1,058 buffers that take over far new loads stand beside their release
-drivers.*
+*The routed block of run r11, commit 300c65e (release 1.1, the signed-off
+release), with its decap and filler cells, drawn by `make images-final`
+(flow/images_routed.tcl) from the final DEF.*
 
-![Global routing overflow of the ECO, run r16](doc/images/cwmb_eco_congestion.png)
+![Global routing overflow of the ECO, run r17](doc/images/cwmb_eco_congestion.png)
 
 *Gcells that the ECO's incremental global route left over capacity in run
-r16 (267 entries in its report, against 79 in r15, 231 in r14 and 55 in
+r17 (261 entries in its report, against 267 in r16, 79 in r15 and 55 in
 release 1.1's route stage), in the patch of new cells, where the walker's
-paths run; the nets of the buffers that r16 gives far new loads are among
-those named. The flow's own check after detailed routing found no marker,
-and sign-off's routing check passes.*
+paths run. The flow's own check after detailed routing found no marker, and
+sign-off's routing check passes.*
 
 ![Estimated congestion of the placed design, run r03](doc/images/cwmb_congestion_placed.png)
 
