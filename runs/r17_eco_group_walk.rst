@@ -179,6 +179,40 @@ request register, and no endpoint of sign-off's slow func timing is under
 the specification's 0.9 ns (r16: 23, all on the walk loop). The worst
 release path keeps +1.009 ns, as in release 1.1.
 
+Release run
+-----------
+
+``signoff run signoff/cwmb_eco.toml --release -j 8``, own output folder, on
+the working build at the release commit 71ad843 (the figures of the --record
+run committed), ended in 20 minutes:
+
+.. code-block:: text
+
+   SIGNOFF FAIL cwmb_eco (not signed off): 27 passed; failed: bench,
+   coverage, mutants, gatesim, goals; not applicable: levels, faults
+
+Every line of it that is not a PASS, as in r16:
+
+.. code-block:: text
+
+   FAIL  bench        16 of 17 items passed
+         fail run/test=walk (listed in signoff/pending)
+   ERROR coverage     1 of 2 items passed
+         error run: run test=walk of cwmb_tb does not pass (listed)
+   ERROR mutants      0 of 1 items passed
+         error run: with no mutant on, run test=walk does not pass (listed)
+   FAIL  gatesim      22 of 24 items passed
+         fail synth/test=walk, fail final/test=walk (listed)
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   ERROR goals        3 of 5 items passed
+         error bench_band_idle_cycles: this run measured no figure
+         error bench_first_cell_cycles_max: this run measured no figure
+   N/A   faults       no [[fault]] is listed for this run
+
+The rebuilt check passed (4 of 4) and the record check (16 of 16) against
+the figures of the --record run. The clean checkout below was held while
+this run used up to 34 GB, so that the two sign-off runs never met.
+
 Own checks on the ECO layout
 ----------------------------
 
