@@ -5,7 +5,8 @@
 r17 ECO layout with the group walk and wide trunk entries
 =========================================================
 
-Run r17 is the fourth ECO layout of release 1.2. It answers the two items
+Run r17 is the fourth ECO layout of release 1.2, and release 1.2 is made
+from it (commit 71ad843), not signed off. It answers the two items
 that r16 left open on the layout: the setup margin of the walk loop
 (+0.373 ns at the slow corner against the specification's 0.9 ns, section
 6.4) and one new clock trunk net tapered for 5.28 um (own clock check).
@@ -273,6 +274,28 @@ back, wells, density and six extra-rule reports), sorted by
 ``flow/macro_spacing.py --markers`` against the 14 SRAM outlines of the
 ECO's final DEF, holds no marker: none inside an SRAM, between two SRAMs, at
 an SRAM's edge against the block's shapes, or elsewhere.
+
+Clean checkout
+--------------
+
+A fresh clone of the release commit 71ad843 under /work, beside the
+repository, so that its lock check finds the locked limits, with an empty
+build folder, ran ``make signoff THREADS=8`` in 79 minutes of wall time, 14
+of them held while the release run above ran. It built release 1.1's layout
+(9_eco.def md5 16a09c71, as r11's), signed it off and ran its own checks,
+built the ECO layout (7_finish.def md5 28a3c4dd, equal to the working
+build's), and signed that off with its own checks; make ended with status 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS cwmb: 31 passed; not applicable: frozen, levels, faults
+   (lock 2 of 2, rebuilt 4 of 4, record 17 of 17; every own check of
+   release 1.1 passed: clocks, SRAM inputs, scan, shift 8 of 8, reset 13 of
+   13, MBIST 0x00002, EM, views, compare-views)
+   SIGNOFF OPEN cwmb_eco (not signed off): 27 passed; open: bench,
+   coverage, mutants, gatesim, goals; not applicable: levels, faults
+   (lock 1 of 1, rebuilt 4 of 4, record 16 of 16; every own check of the
+   ECO layout passed)
 
 Before and after
 ----------------

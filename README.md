@@ -22,26 +22,30 @@ is not drawn here.*
 
 ## Release
 
-**Release 1.2** is run r17. It is a functional ECO on release 1.1's routed
-database that takes the band rule away for minislots without data cells
-(specification, section 2.4): the patches in eco/, which make applies to a
-copy of the sources, the ECO's own stages (`make eco`, tools/eco.mk,
-flow/eco_*), its views under views/eco and its sign-off configuration
-(signoff/cwmb_eco.toml). **Release 1.2 is not signed off.** Its sign-off
-ends SIGNOFF OPEN, 26 checks passed: the testbench's walk run still fails
-where a symbol opens with reads of pilot-only minislots, which the walker
-must read for the running base (first cells up to 126 cycles after their
-strobes), and coverage, mutants, the gate-level runs and the ECO's goals
-need that run to pass. Every layout check of the sign-off command passes,
-and so does every own check, the specification's 0.9 ns setup margin
-(+0.981 ns) and the clock trunks' width included
+**Release 1.2** is commit 71ad843, run r17. It is a functional ECO on
+release 1.1's routed database that takes the band rule away for minislots
+without data cells (specification, section 2.4): the patches in eco/, which
+make applies to a copy of the sources, the ECO's own stages (`make eco`,
+tools/eco.mk, flow/eco_*), its views under views/eco and its sign-off
+configuration (signoff/cwmb_eco.toml). **Release 1.2 is not signed off.**
+Its sign-off ends SIGNOFF OPEN, 26 checks passed in the run that recorded
+its figures: the testbench's walk run still fails where a symbol opens with
+reads of pilot-only minislots, which the walker must read for the running
+base (first cells up to 126 cycles after their strobes), and coverage,
+mutants, the gate-level runs and the ECO's goals need that run to pass.
+Every layout check of the sign-off command passes, and so does every own
+check, the specification's 0.9 ns setup margin (+0.981 ns) and the clock
+trunks' width included
 ([runs/r17_eco_group_walk.rst](runs/r17_eco_group_walk.rst)). It is made
 from the best routed database of the ECO, with its open items listed in
-[signoff/pending](signoff/pending), for integration that needs frames
-beyond release 1.1's band rule; what changed for integration is listed in
-the integration notes, section 10. It is rebuilt by checking out its commit
+[signoff/pending](signoff/pending), for integration that needs frames beyond
+release 1.1's band rule; what changed for integration is listed in the
+integration notes, section 10. It is rebuilt by checking out commit 71ad843
 and running `make signoff` in an empty build folder, which builds and signs
-off release 1.1's database and then builds and signs off the ECO.
+off release 1.1's database and then builds and signs off the ECO: on a clean
+checkout of that commit this gave release 1.1 `SIGNOFF PASS cwmb: 31 passed`
+and the ECO `SIGNOFF OPEN cwmb_eco: 27 passed`, with every own check of both
+layouts passing and both DEFs equal to the working build's.
 
 **Release 1.1** is commit 300c65e, signed off by run r11: a whole `make
 signoff` on a clean checkout of that commit with an empty build folder
@@ -59,14 +63,15 @@ What changed for integration is listed in the integration notes, section 9
 signed-off release. It is rebuilt by checking out commit 300c65e and running
 `make signoff` in an empty build folder. Later commits leave its RTL, scripts
 and checks as they are and rebuild the same routed database: `make signoff`
-on clean checkouts of commits 8287544 and f4ffc83 (run r15) and c116b1e (run
-r16) built it with the DEF of r11 and signed it off again.
+on clean checkouts of commits 8287544 and f4ffc83 (run r15), c116b1e (run
+r16) and 71ad843 (run r17) built it with the DEF of r11 and signed it off
+again.
 
 **Release 1.0** is commit 789aec6, signed off by run r09
 ([runs/r09_release.rst](runs/r09_release.rst)), and is rebuilt the same way
 from its own commit. A clone holds no tags; `git tag v1.0 789aec6` and `git
 tag v1.1 300c65e` name the two signed-off releases locally, and `git tag
-v1.2` with release 1.2's commit names that one.
+v1.2 71ad843` release 1.2.
 
 ## Status
 
@@ -105,6 +110,8 @@ trunk tapered for 5.28 um). The open items are listed in
 | Idle cycles inside a symbol | none | 0 in every case of the walk run (release 1.1's RTL: 100) | r12 (5781b7f with eco/01), r17 (df37e9c) | met |
 | Strobe to first cell | <= 8 cycles | 5 in band_strict and band_random; up to 126 where symbols open with pilot-only reads | r17, df37e9c | open |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 passed; open: bench, coverage, mutants, gatesim, goals | r17, df37e9c | open |
+| `make signoff`, clean checkout | SIGNOFF PASS for both layouts | release 1.1: SIGNOFF PASS, 31 passed; ECO: SIGNOFF OPEN, 27 passed (lock and record included); every own check of both passes | r17, 71ad843 | open |
+| Release run | SIGNOFF PASS with --release | SIGNOFF FAIL, 27 passed; failed: bench, coverage, mutants, gatesim, goals (record and rebuilt pass) | r17, 71ad843 | open |
 | Frozen layout | pins, order, outline, ports, placement, clock tree kept | 7 of 7; 1,766 cells removed, 1,403 flops and 222 clock buffers added, as listed | r17, df37e9c | met |
 | ECO record | cells added, removed, resized, moved; nets rerouted | 13,201, 1,766, 0, 0; 18,888 (r16: 12,953, 1,720, 0, 0; 18,329) | r17, df37e9c | recorded |
 | Setup, slow corner | >= +0.9 ns in func and mbist (specification, section 6.4) | +0.981 ns in func and mbist, no endpoint under 0.9 ns (r16: +0.373 ns, 23 endpoints; release 1.1: +1.008 ns) | r17, df37e9c | met |
