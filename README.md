@@ -158,7 +158,10 @@ their wire, and the placement itself was not looked into further, nor
 measured again in r17. The ECO's setup margin rests on eleven walk variants
 whose worst slack in scratch layouts ranged from -0.17 to +1.01 ns with the
 same repair settings (runs/r17_eco_group_walk.rst), so a later change of the
-patch can move it by a few tenths of a nanosecond. Release 1.0 kept the
+patch can move it by a few tenths of a nanosecond. The ECO route places its
+via stack at the middle of a new trunk's driver pin without looking for a
+release wire at that spot; in r17 the router left no marker and sign-off's
+DRC and routing checks pass, but the script itself does not check it. Release 1.0 kept the
 strobe register up to 830 um and the PHY output registers about 190 um from
 their pins, against the specification's section 6.2; release 1.1 places them
 beside their pins.
