@@ -454,6 +454,8 @@ def main():
         for endpoint in added + removed:
             if not endpoint.startswith("reg:"):
                 raise EcoError(f"{endpoint} is only in one netlist; only registers may come and go")
+        changed_set = set(changed)
+        clock_moves = {}
         for endpoint in changed:
             if endpoint.startswith("cg:"):
                 raise EcoError(f"clock gate input {endpoint} changed, which this flow does not handle")
@@ -461,13 +463,27 @@ def main():
                 raise EcoError(f"output {endpoint} changed, which this flow does not handle")
             kind, name, pin = endpoint.split(":")
             if kind == "reg" and pin in library[new.instances[new.register_names[name]][0]]["clocks"]:
-                raise EcoError(f"the clock of register {name} changed, which this flow does not handle")
+                # A register that changes clock edge joins the clock net of a register whose clock did not change
+                siblings = []
+                for other, net in new.endpoints.items():
+                    if other == endpoint or not other.startswith("reg:") or other in changed_set:
+                        continue
+                    if other not in old.endpoints or net != new.endpoints[endpoint]:
+                        continue
+                    _, other_name, other_pin = other.split(":")
+                    if other_pin in library[new.instances[new.register_names[other_name]][0]]["clocks"]:
+                        siblings.append(other)
+                siblings.sort()
+                if not siblings:
+                    raise EcoError(f"the clock of register {name} changed to a net that no unchanged register shares, "
+                                   "which this flow does not handle")
+                clock_moves[endpoint] = siblings[0]
+        changed = [endpoint for endpoint in changed if endpoint not in clock_moves]
 
         # Unchanged endpoints whose cones were rebuilt differently
         mask = (1 << PATTERN_BITS) - 1
         old_counterparts = {min(value, value ^ mask) for value in old_values.values()}
         new_counterparts = {min(value, value ^ mask) for value in new_values.values()}
-        changed_set = set(changed)
         restructured = []
         for endpoint, net in new.endpoints.items():
             if endpoint not in old.endpoints or endpoint in changed_set:
@@ -551,6 +567,9 @@ def main():
             for endpoint in changed + [endpoint for endpoint, _, _ in restructured]:
                 kind, name, pin = endpoint.split(":")
                 out.write("\t".join(["endpoint", kind, name, pin, reference(new.endpoints[endpoint])]) + "\n")
+            for endpoint, sibling in sorted(clock_moves.items()):
+                kind, name, pin = endpoint.split(":")
+                out.write("\t".join(["endpoint", kind, name, pin, sibling]) + "\n")
             for base in removed_registers:
                 out.write("\t".join(["removed", old.register_names[base]]) + "\n")
 
@@ -564,11 +583,14 @@ def main():
             report.write(f"registers_added {len(new_registers)}\n")
             report.write(f"registers_removed {len(removed_registers)}\n")
             report.write(f"endpoints_changed {len(changed)}\n")
+            report.write(f"clocks_moved {len(clock_moves)}\n")
             report.write(f"endpoints_restructured {len(restructured)}\n")
             report.write(f"cone_gates {len(gates)} ({changed_gates} for changed and added registers, "
                          f"{len(gates) - changed_gates} more for restructured endpoints)\n")
             for endpoint in changed:
                 report.write(f"changed {endpoint}\n")
+            for endpoint, sibling in sorted(clock_moves.items()):
+                report.write(f"clock_moved {endpoint} to the clock net of {sibling}\n")
             for endpoint, new_region, old_region in restructured:
                 report.write(f"restructured {endpoint} unmatched region {new_region} gates in the new cone, "
                              f"{old_region} in the old\n")
@@ -577,7 +599,8 @@ def main():
             for base in new_registers:
                 report.write(f"added {base}\n")
         print(f"eco cones: {len(new_registers)} registers added, {len(removed_registers)} removed, "
-              f"{len(changed)} endpoints changed, {len(restructured)} restructured, {len(gates)} gates in the cones")
+              f"{len(changed)} endpoints changed, {len(clock_moves)} clocks moved, {len(restructured)} restructured, "
+              f"{len(gates)} gates in the cones")
     except EcoError as error:
         print(f"eco_cones: {error}", file=sys.stderr)
         sys.exit(1)
