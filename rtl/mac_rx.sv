@@ -118,8 +118,8 @@ module mac_rx (
   // Words still allowed in after tready falls: the input register and the
   // transfer on the next edge, so two entries are kept free. The early hold
   // drops tready before any flush takes effect.
-  // The pin reset clears tready at once; its D input is already low while the
-  // domain reset is held, so the release is safe
+  // The pin reset clears tready at once. A pulse that ends before the domain
+  // reset is applied releases it while D can be 1, a fault of this release
   always_ff @(posedge clk_mac or negedge port_rst_n) begin
     if (!port_rst_n) begin
       tready_q <= 1'b0;

@@ -133,7 +133,7 @@ reason = "the core reset pin reaches only the capture stages of its reset synchr
 scheme = "other"
 modes  = ["func", "mbist"]
 from   = ["rst_mac_n"]
-reason = "besides its reset synchronizer, the MAC reset pin clears the west port registers (mac_in_tready, mac_out) at once, because the MAC is in reset with them; while the pin is released their D inputs are held at 0 by the synchronized domain reset, so the release changes nothing"
+reason = "besides its reset synchronizer, the MAC reset pin clears the west port registers (mac_in_tready, mac_out) at once, because the MAC is in reset with them; their release is not timed, and a pulse that ends before the synchronized domain reset is applied releases them while their D inputs can be 1, a fault of release 1.1 that release 1.3 repairs"
 
 [[crossing]]
 scheme = "other"

@@ -382,7 +382,7 @@ reason = "the core reset pin reaches only the capture stages of its reset synchr
 scheme = "other"
 modes  = ["func", "mbist"]
 from   = ["rst_mac_n"]
-reason = "besides its reset synchronizer, the MAC reset pin clears the west port registers (mac_in_tready, mac_out) at once, because the MAC is in reset with them; while the pin is released their D inputs are held at 0 by the synchronized domain reset, so the release changes nothing"
+reason = "besides its reset synchronizer, the MAC reset pin clears the port release register (u_front_end.mac_port_release_q), which resets the west port registers (mac_in_tready, mac_out) at once, because the MAC is in reset with them; the pin is released while that register's D input is 0, because the synchronizer's second capture stage that it reads rises two clk_mac edges later, and the register releases the port registers on a clk_mac edge, a timed path, while the synchronized domain reset holds their D inputs at 0"
 
 [[crossing]]
 scheme = "other"
