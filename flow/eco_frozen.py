@@ -26,6 +26,36 @@ def start_cells(path):
     return cells
 
 
+def start_clock_nets(path):
+    nets = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("net "):
+                name = line.split(None, 2)[1]
+                for pin in re.findall(r"\{?([^\s{}]+)/CLK\}?", line):
+                    nets[plain(pin)] = plain(name)
+    return nets
+
+
+def def_clock_nets(path):
+    nets = {}
+    inside = False
+    current = None
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("NETS"):
+                inside = True
+            elif line.startswith("END NETS"):
+                break
+            elif inside:
+                stripped = line.lstrip()
+                if stripped.startswith("- "):
+                    current = plain(stripped.split()[1])
+                for inst in re.findall(r"\(\s*(\S+)\s+CLK\s*\)", line):
+                    nets[plain(inst)] = current
+    return nets
+
+
 def def_cells(path):
     cells = {}
     inside = False
@@ -72,7 +102,7 @@ def quoted(items, indent="  ", width=118):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Lists the removed cells, added flops and added clock buffers")
+    parser = argparse.ArgumentParser(description="Lists the removed cells, added flops, added clock buffers and flops on another clock net")
     parser.add_argument("--start", required=True, help="snapshot of the start database")
     parser.add_argument("--final", required=True, help="final DEF")
     parser.add_argument("--out", required=True)
@@ -90,6 +120,12 @@ def main():
     clock_buffers = sorted(name for name in added if name.startswith("eco_clock_buffer_"))
     physical_removed = sum(1 for name, master in start.items() if name not in final and PHYSICAL.match(master))
 
+    # Release flops whose clock pin the ECO moved to another net
+    start_clocks = start_clock_nets(args.start)
+    final_clocks = def_clock_nets(args.final)
+    moved = sorted(name for name, master in final.items() if name in start and FLOP.match(master)
+                   and name in start_clocks and final_clocks.get(name) != start_clocks[name])
+
     others = [name for name in final if name not in flops] + [name for name in start if name not in final]
     flop_patterns = patterns(flops, others)
     buffer_pattern = "eco_clock_buffer_*"
@@ -99,12 +135,15 @@ def main():
 
     with open(args.out, "w") as out:
         out.write(f"# cells_removed {len(removed)}, flops_added {len(flops)}, clock_buffers_added "
-                  f"{len(clock_buffers)}, fill_and_decap_removed {physical_removed}\n")
+                  f"{len(clock_buffers)}, flops_moved_clock {len(moved)}, fill_and_decap_removed {physical_removed}\n")
         out.write("except = [\n")
         out.write("  # Old cones of the changed registers, swept once nothing reads them\n")
         out.write("\n".join(quoted(removed)) + "\n")
         out.write("  # New registers\n")
         out.write("\n".join(quoted([pattern for pattern, _ in flop_patterns])) + "\n")
+        if moved:
+            out.write("  # Release flops on another clock net of their clock\n")
+            out.write("\n".join(quoted(moved)) + "\n")
         if clock_buffers:
             out.write("  # Clock buffers of the new flops' own subtree, its tap on an upper clk_core net and the delay\n")
             out.write("  # buffers that match its latency to the release's leaves\n")
@@ -113,7 +152,8 @@ def main():
         for pattern, count in flop_patterns:
             out.write(f"# {pattern}: {count} flops\n")
     print(f"eco_frozen: {len(removed)} cells removed, {len(flops)} flops and {len(clock_buffers)} clock buffers "
-          f"added, {physical_removed} fill and decap cells removed; written to {args.out}")
+          f"added, {len(moved)} flops on another clock net, {physical_removed} fill and decap cells removed; "
+          f"written to {args.out}")
 
 
 if __name__ == "__main__":
