@@ -123,10 +123,10 @@ zero, and surplus words are discarded.
 ---------------
 
 The first word after the header gives the start address A in bits [11:0].
-The data words are written to A, A+1, A+2 and on. The address is not
-wrapped: a word whose address passes 0xFFF is unmapped, so it is dropped and
-counted as a table error. Each word is written or dropped on its own, as
-section 3 gives.
+Bits [31:12] are ignored. The data words are written to A, A+1, A+2 and on.
+The address is not wrapped: a word whose address passes 0xFFF is unmapped, so
+it is dropped and counted as a table error. Each word is written or dropped
+on its own, as section 3 gives.
 Every write of a table-write packet is done before the dispatcher takes the
 next packet, so a later grant or read request sees the written data.
 
@@ -134,9 +134,10 @@ next packet, so a later grant or read request sees the written data.
 ---------------------------
 
 The single word after the header gives the start address A in bits [11:0] and
-count - 1 in bits [23:16] (count 1 to 256). The answer on mac_out is a header,
-count data words read from A, A+1 and on, and a trailer. A word whose
-address passes 0xFFF reads as 0. Its words are listed below.
+count - 1 in bits [23:16] (count 1 to 256). Bits [15:12] and [31:24] are
+ignored. The answer on mac_out is a header, count data words read from A, A+1
+and on, and a trailer. A word whose address passes 0xFFF reads as 0. Its
+words are listed below.
 
 .. table:: Answer words
 
@@ -157,7 +158,8 @@ packets behind that read request wait too.
 An answer is cut when a core reset or MBIST starts while any of its words is
 still to be sent. The word on mac_out stays until it is accepted. A trailer
 with aborted = 1 and the number of data words accepted so far then follows,
-with tlast. When rst_mac_n cuts an answer, mac_out goes idle (tvalid 0) with no
+with tlast. An answer none of whose words has reached mac_out is flushed and
+not sent. When rst_mac_n cuts an answer, mac_out goes idle (tvalid 0) with no
 trailer.
 
 2.5 Malformed input
@@ -178,8 +180,10 @@ receive note is an internal word that the dispatcher counts and then drops.
      - The packet is discarded through tlast.
      - bad header
    * - tlast before length words (a header with tlast included)
-     - The missing words are written as zero, with mac_in_tready low while
-       the receiver pads, and the packet is then executed.
+     - The missing words are written as zero once the words in front are
+       written, from the third clk_mac edge after tlast at the earliest, with
+       mac_in_tready low for at least one cycle per missing word. Words of
+       the next packet may transfer before that. The packet is then executed.
      - short + long
    * - length words received and tlast not yet seen
      - The packet is executed, and further words are discarded through tlast.
@@ -276,6 +280,10 @@ the following cases:
 * The address holds an entry of profile P while P is in use. P is in use from
   the dispatcher's acceptance of a grant naming P until the interleaver
   releases the frame holding that grant, or until a flush discards the grant.
+  The interleaver releases the frame when it issues the last read of symbol
+  K-1, at most eight cells before that symbol's last cell leaves (section
+  6.2). A write that reaches the table port before that read is dropped, so
+  a write sent while symbol K-1 is being sent may be taken or dropped.
 * A geometry write gives K = 0, K > 32 or M x K > 1,024.
 * A geometry or pilot-pattern write arrives while any grant is in use.
 
@@ -467,9 +475,15 @@ a run only after the previous symbol's reads, so when the strobe comes soon
 after the previous symbol, the run delays the first cell by up to about one
 cycle per read.
 
-The block holds the symbol being sent and at most one pending strobe. A strobe
-sampled while one is already pending is dropped, and the strobe overrun
-counter counts one.
+The block holds the symbol being sent and at most one pending strobe. The
+pending strobe's symbol starts when the interleaver issues the last read of
+the symbol being sent, while at most eight cells are still ahead of that
+symbol's last cell. A strobe sampled at edge t while one is already pending
+becomes the new pending strobe when that read is issued at edge t+1 or
+earlier. Otherwise it is dropped, and the strobe overrun counter counts one.
+The read is issued at least 5 cycles before the last cell leaves, and exactly
+5 while phy_cell_ready stays high, so a strobe sampled 6 or fewer cycles
+before the last cell leaves is always kept.
 
 6.3 Frame sequence
 ------------------
@@ -518,7 +532,8 @@ following table.
      - flushed on both sides
    * - grant in progress
      - aborted
-     - burst cut, the grant is completed with zero information bits
+     - burst cut, the burst words already taken from the ingress FIFO are
+       kept and the rest of the grant's information bits are zero
    * - frame being assembled
      - discarded
      - closed after the cut grant, if it has any grant
@@ -549,9 +564,10 @@ reset reaches clk_mac only through the flush handshake, so mac_in_tready never
 changes between clk_mac edges, and words accepted before it falls belong to
 the packet that the reset cuts and are discarded with it. After rst_mac_n or rst_core_n is released, mac_in_tready rises within
 16 clk_mac cycles when the FIFO has room, and a transfer offered in the first
-cycle after release simply waits for it. phy_sym_strobe is ignored until four
-clk_core edges after rst_core_n is released. The first strobe after that finds
-no ready frame and counts an underrun. A grant sent after a reset is accepted
+cycle after release simply waits for it. phy_sym_strobe is ignored at the
+first four clk_core edges after rst_core_n is released and sampled from the
+fifth. The first strobe after that finds no ready frame and counts an
+underrun. A grant sent after a reset is accepted
 normally and starts a new frame.
 
 8 Test access
@@ -563,7 +579,8 @@ normally and starts a new frame.
 The TAP follows the IEEE 1149.1 state machine on test_tck, with a 4-bit
 instruction register whose capture value is 0001. test_tdo changes on the
 falling edge of test_tck and is 0 outside Shift-IR and Shift-DR. test_trst_n
-resets the TAP asynchronously, and both it and Test-Logic-Reset select IDCODE.
+resets the TAP asynchronously and sets test_tdo to 0 at once, also while
+test_tck is stopped. Both test_trst_n and Test-Logic-Reset select IDCODE.
 The instructions are listed below. Every other code acts as BYPASS.
 
 .. table:: TAP instructions

@@ -441,9 +441,10 @@ on their own clock edges. The outcome of each reset alone is as follows.
   aborted trailer. The profile tables keep their contents.
 * **rst_mac_n alone.** The MAC side is reset, and both FIFOs are flushed on
   both sides through the handshake into clk_core. In the core the burst in
-  progress is cut. The framer completes that grant with zero information bits,
-  the frame being assembled is closed after it, and the dispatcher returns to
-  its header state. An answer being generated is dropped and mac_out goes idle.
+  progress is cut. The framer keeps the burst words it has already taken and
+  completes that grant with zero information bits in place of the rest. The
+  frame being assembled is closed after it, and the dispatcher returns to its
+  header state. An answer being generated is dropped and mac_out goes idle.
   The first word after rst_mac_n is a header.
 * **test_trst_n.** The TAP is reset directly, as IEEE 1149.1 expects. Its
   recovery is timed against test_tck, so the first TCK edge after release
