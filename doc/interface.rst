@@ -617,8 +617,21 @@ lag the controller by a few test_tck cycles.
 A start while MBIST runs is ignored. A start while rst_core_n is asserted is
 lost. A start under traffic is accepted, and the test runs March C- (w0, up r0
 w1, up r1 w0, down r0 w1, down r1 w0, r0) on all 14 SRAMs with whole words of
-all zeros and all ones, at speed on clk_core, in about 10 x 512 cycles. Its
-outcome at the ports is as follows:
+all zeros and all ones, at speed on clk_core.
+
+The start takes effect on the falling edge of test_tck in Update-DR. The hold
+begins at the third clk_core edge after it, and the core domain enters reset
+at the fifth, where phy_cell_valid falls. mac_in_tready falls at the
+third clk_mac edge after that, 6.3 to 8.5 clk_core cycles after the falling
+test_tck edge. The hold lasts 5,149 clk_core cycles. The March elements take
+5,125 of them (two elements of 512 and four of 1,024 operations, one a cycle,
+and one cycle between elements), and the rest settle the memory enables and
+switch the SRAMs to their BIST ports and back. mac_in_tready rises 12.6 to
+13.6 clk_core cycles after the hold ends, so it is 0 for 5,156 to 5,157
+clk_core cycles (44.8 us). In silicon each synchronizer on the way may take
+one edge of its clock more.
+
+The outcome of the test at the ports is as follows:
 
 1. Both functional domains are held exactly as in a core reset (section 7),
    with mac_in_tready 0, phy_cell_valid 0, and an answer in progress closed
