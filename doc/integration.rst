@@ -106,8 +106,9 @@ this rule.
 MBIST is started and read through the TAP (instructions MBIST_CTRL and
 MBIST_STATUS). It starts on the falling edge of test_tck in Update-DR, and
 mac_in_tready falls 6.3 to 8.5 clk_core cycles later. The test runs at speed
-on clk_core and holds the block for 5,149 clk_core cycles, with mac_in_tready
-0 for 5,156 to 5,157 of them (interface specification, section 'MBIST'), so
+on clk_core and holds the block for 5,149 clk_core cycles, and mac_in_tready
+is 0 for 5,156 to 5,157 clk_core cycles (interface specification, section
+8.2), so
 clk_core must run at its functional frequency during the test, and clk_mac may
 run or stop. The test may be started with traffic on the streams. The block
 then holds both functional domains as in a core reset and refuses every

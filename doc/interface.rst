@@ -636,9 +636,9 @@ The outcome of the test at the ports is as follows:
 1. Both functional domains are held exactly as in a core reset (section 7),
    with mac_in_tready 0, phy_cell_valid 0, and an answer in progress closed
    with the aborted trailer.
-2. The SRAMs switch to their BIST ports only after two cycles with every
-   functional memory enable low, and switch back two cycles after every BIST
-   memory enable is low.
+2. The SRAMs switch to their BIST ports only after eight consecutive cycles
+   with every functional memory enable low, and switch back eight cycles
+   after the last BIST access.
 3. When the test ends, done is set, the hold is released, and the block is in
    its core reset state.
 
