@@ -150,10 +150,11 @@ words are listed below.
    ========  ==========================================================
 
 mac_out_tlast is 1 on the trailer only. In a complete answer aborted is 0 and
-the count field equals count. Answers leave in request order, and a read
-request waits until the previous answer is queued. While the MAC holds
-mac_out_tready low and the return queue is full, the dispatcher waits, so the
-packets behind that read request wait too.
+the count field equals count. Answers leave in request order. The dispatcher
+takes no packet behind a read request until every word of its answer is
+queued, so an answer reads the tables and counters as the packets ahead of it
+left them, and none behind it. While the MAC holds mac_out_tready low and the
+return queue is full, the answer waits, and so do the packets behind it.
 
 An answer is cut when a core reset or MBIST starts while any of its words is
 still to be sent. The word on mac_out stays until it is accepted. A trailer
@@ -559,7 +560,9 @@ the dispatcher had handed on.
 A domain is in reset from the clock edge on which its synchronized reset is
 applied, the second or third edge after the pin falls. No port accepts a
 transfer while the logic behind it is in reset or a flush is pending. The MAC
-ports see rst_mac_n at once, because the MAC is in reset with them. A core
+ports see rst_mac_n at once, because the MAC is in reset with them, and they
+are released on the clk_mac edge after the MAC domain's reset is applied, so
+even a 1 ns pulse keeps them closed until the flush is acknowledged. A core
 reset reaches clk_mac only through the flush handshake, so mac_in_tready never
 changes between clk_mac edges, and words accepted before it falls belong to
 the packet that the reset cuts and are discarded with it. After rst_mac_n or rst_core_n is released, mac_in_tready rises within
@@ -581,7 +584,11 @@ instruction register whose capture value is 0001. test_tdo changes on the
 falling edge of test_tck and is 0 outside Shift-IR and Shift-DR. test_trst_n
 resets the TAP asynchronously and sets test_tdo to 0 at once, also while
 test_tck is stopped. Both test_trst_n and Test-Logic-Reset select IDCODE.
-The instructions are listed below. Every other code acts as BYPASS.
+A new instruction takes effect on the falling edge of test_tck in Update-IR,
+and MBIST_CTRL is updated on the falling edge in Update-DR, so test_tck may
+stop low after either. The text of IEEE 1149.1 could not be read here, and
+this update edge is the rule that the design implements. The instructions are
+listed below. Every other code acts as BYPASS.
 
 .. table:: TAP instructions
 

@@ -429,7 +429,13 @@ The two functional domains meet at the ingress FIFO and the return FIFO. A
 reset of one domain reaches the other only as a flush request, which the other
 domain takes on its own clock edges and acknowledges. The FIFO pointers on both
 sides are cleared within that handshake, and each side holds its ports closed
-until the acknowledge. mac_in_tready and the FIFO read enable thus change only
+until the acknowledge. The MAC port registers (mac_in_tready and mac_out) are
+cleared by rst_mac_n itself, because the MAC is in reset with them. Their
+reset comes from a clk_mac register that the pin clears and that is set on
+the first clk_mac edge with the domain reset applied and the pin seen released
+by the synchronizer, so they are released on a clock edge while the flush
+request holds their inputs at 0, and that register's own release by the pin
+always finds its input at 0. mac_in_tready and the FIFO read enable thus change only
 on their own clock edges. The outcome of each reset alone is as follows.
 
 * **rst_core_n alone.** The core datapath is reset. The grant in progress is
