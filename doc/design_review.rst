@@ -396,8 +396,8 @@ development runs toward release 1.1. Run r11 is the release run.
        main deck finds no marker.
      - extra and density DRC on r11's GDS
 
-5 Findings for release 1.2
-==========================
+5 Findings for releases 1.2 and 1.3
+===================================
 
 Release 1.2 changes the interleaver's minislot walk (specification, section
 2.4) as a functional ECO on release 1.1's routed database. The failing cases
@@ -408,8 +408,11 @@ R13 came from that review. L1 to L6 came from the ECO's layouts and their
 sign-off runs. The walker's map walk was then rebuilt around a register
 that holds one group of 16 minislots (run r17), and that plan was reviewed
 again in the same way before its layout; R14 to R19 came from that review.
+L7 and L8 came from that layout. Release 1.3 repairs the three port faults
+L9 to L11, which were found by testing release 1.2's RTL at its ports, and
+L12 and L13 came from its ECO layout (run r18).
 
-.. list-table:: Findings for release 1.2
+.. list-table:: Findings for releases 1.2 and 1.3
    :header-rows: 1
    :widths: 6 34 8 32 20
 
@@ -694,3 +697,49 @@ again in the same way before its layout; R14 to R19 came from that review.
      - minor
      - Corrected in section 2.4.
      - reading
+   * - L9
+     - A rst_mac_n pulse that ended before the MAC domain's reset was
+       applied released mac_in_tready and the mac_out registers between
+       clock edges with D = 1: a word of the dropped answer came back for
+       one cycle and the request taken in that cycle was lost to the
+       domain reset (releases 1.1 and 1.2).
+     - serious
+     - The port registers' reset is a clk_mac register that the pin clears
+       and that is set once the domain reset is applied and the pin is
+       seen released, so they open on a clock edge while the flush request
+       holds D at 0.
+     - port_faults run (mac_reset_pulse), r18
+   * - L10
+     - The dispatcher went on with grants, bursts and header notes while a
+       read answer waited for a full return queue, so the answer could
+       read counters that later packets had changed (releases 1.1 and
+       1.2).
+     - minor
+     - A wait state after each read request, left when the answer has been
+       issued in full.
+     - port_faults run (read_order), r18
+   * - L11
+     - The TAP took Update-IR and Update-DR on the rising test_tck edge
+       that leaves them, so MBIST did not start with test_tck stopped
+       after Update-DR (releases 1.1 and 1.2).
+     - minor
+     - The instruction and the MBIST start request are clocked on the
+       falling edge of test_tck. The Update-IR part cannot be seen at the
+       ports and is checked by reading the RTL only.
+     - port_faults run (tap_update), r18
+   * - L12
+     - The ECO flow stopped at a register whose clock changes, which the
+       TAP repair makes of five registers.
+     - minor
+     - A register that moves to the other edge of its clock joins the
+       clock net of an unchanged register with that edge, and the frozen
+       list names it.
+     - ECO sign-off frozen (r18)
+   * - L13
+     - In run r18 the route laid two clk_core trunk nets at minimum width
+       for 8.40 and 5.04 um on Metal2, away from their drivers, one of
+       them a net of release 1.1's tree that the router moved.
+     - minor
+     - None in r18. Routing the two nets again alone on a scratch copy
+       gave 9.66 and 6.30 um; listed in signoff/pending.
+     - own clock check (r18)

@@ -188,13 +188,13 @@ that breaks the rule still sends every cell of a symbol in order, with at most
 opens a symbol can then also delay the symbol's first cell past the fixed
 strobe latency when the strobes come back to back.
 
-5.2 Runs of minislots without cells in release 1.2
---------------------------------------------------
+5.2 Runs of minislots without cells in releases 1.2 and 1.3
+-----------------------------------------------------------
 
-Release 1.2, a functional ECO on release 1.1 that is not signed off
-(README, run r17), withdraws the rule for most frames. With it the MAC driver need not
-refuse a frame for runs of minislots without data cells. Its interleaver
-reads only the MAP words of minislots that hold a data cell in some symbol of
+Release 1.2, a functional ECO on release 1.1 that is not signed off (README,
+run r17), and release 1.3, which keeps its walk, withdraw the rule for most
+frames. With them the MAC driver need not refuse a frame for runs of
+minislots without data cells. Their interleaver reads only the MAP words of minislots that hold a data cell in some symbol of
 the frame (D > 0), so a run of granted minislots with loading 0 or 13 to 15,
 or with every column excluded, costs no cycle, wherever it lies
 (specification, section 2.4).
@@ -380,11 +380,11 @@ low in release 1.0, and the clk_mac port wire, which the entry buffer now
 drives, the rest. A model that reads less slack only costs
 the chip margin, so the chip needs no margin of its own for the models.
 
-The views of release 1.2's ECO layout are built the same way by ``make
+The views of the ECO layout (release 1.3) are built the same way by ``make
 eco-views`` into build/eco/views, and its LEF abstract and Liberty models are
 kept under views/eco, which the ECO's sign-off configuration compares with
 the built ones, as the release's configuration does for views/. They belong
-to a layout that is not signed off (README, section 10).
+to a layout that is not signed off (README, section 11).
 
 The SDC views hold each mode's constraints as the timer resolved them at the
 slow corner, with every budget referred to the register clock pin nearest the
@@ -458,4 +458,49 @@ items, and nothing else at the boundary.
    Activ density       35.72% global, over the kit's 35% (release 1.1:
                        35.45%); the ECO took out 7,040 of the 68,189 decap
                        cells, and its new cells bring more Activ (run r17)
+   ==================  ======================================================
+
+11 Changes in release 1.3
+=========================
+
+Release 1.3 is release 1.2 with three repairs at the MAC and TAP ports, laid
+out as a functional ECO on release 1.1's routed database by run r18. It is
+not signed off, for the reasons of release 1.2 (section 10) and because two
+clock trunk nets of the ECO route run at minimum width for more than the
+5 um that the block's own clock check allows (README). The repairs change
+what is seen at the ports as follows, and nothing else at the boundary.
+
+.. table:: Changes from release 1.2 to release 1.3
+
+   ==================  ======================================================
+   Item                Change
+   ==================  ======================================================
+   rst_mac_n           mac_in_tready and mac_out_tvalid stay 0 from the
+                       pin's fall until the flush is acknowledged, for a
+                       pulse of any width (interface specification, section
+                       7); in releases 1.1 and 1.2 a pulse that ended before
+                       the domain reset was applied reopened both ports for
+                       one clk_mac cycle
+   Read requests       no packet behind a read request is taken before its
+                       answer is queued (interface specification, section
+                       2.4); in releases 1.1 and 1.2 grants, bursts and
+                       header notes behind a held answer could change the
+                       words it had still to read
+   TAP updates         the instruction and MBIST_CTRL take effect on the
+                       falling edge of test_tck in Update-IR and Update-DR,
+                       so MBIST starts with test_tck stopped after Update-DR
+                       (interface specification, section 8.1)
+   Pins and taps       none (section 6), checked on the ECO layout's LEF
+   Views               views/eco, rebuilt from the ECO layout of run r18
+   Timing models       rebuilt; phy_cell_ready's hold check reads up to
+                       22.4 ps less slack than the block (section 8), every
+                       other port within 4.2 ps (run r18)
+   Setup margin        +0.981 ns at the slow corner in func and mbist, as
+                       in release 1.2
+   Clocks              the clk_mac tree has a one-flop subtree for the MAC
+                       port release register; five TAP registers use the
+                       inverted test_tck net of test_tdo's register
+   Supply              88.9 mW in the peak window, and a static drop of
+                       9.06 mV (VDD) and 7.32 mV (VSS) at 1.25 times that
+                       (run r18)
    ==================  ======================================================

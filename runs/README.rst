@@ -64,6 +64,12 @@ decided something is listed after the table.
                   1.2                                                                          cells removed; SIGNOFF
                                                                                                OPEN (walk run); every own
                                                                                                check passes
+   r18   2c52bc8  ECO,        +0.98 / +0.98   +1.696    0.00      +0.089    279 gcells  0      port repairs: 1,404 flops
+                  sign-off,                                                 at ECO             and 8,816 gates added,
+                  release                                                   route              1,783 cells removed;
+                  1.3                                                                          SIGNOFF OPEN (walk run);
+                                                                                               own clock check fails on
+                                                                                               two trunk tapers
    ====  =======  ==========  ==============  ========  ========  ========  ==========  =====  ==========================
 
 RTL freeze
@@ -123,10 +129,15 @@ Records
   +0.373 to +0.981 ns, every own check passes, sign-off OPEN on the walk
   run; the release run, the extra and density DRC, and ``make signoff`` from
   a clean checkout.
+- ``r18_port_repairs.rst``: release 1.3, the ECO layout of release 1.2 with
+  three repairs at the MAC and TAP ports and the testbench runs that show
+  them; the ECO flow's move of a register to the other clock edge; sign-off
+  OPEN on the walk run, the own clock check failing on two tapered trunk
+  nets, every other own check passing.
 
 ``signoff.csv`` holds the main figures that the command's record check holds
 later runs to. It is written by the sign-off command's ``--record`` option,
 from the checks bench, size, placement, routing, power, slack, sdc,
 constrained and exceptions; it now holds the figures of r11's build (commit
-300c65e) for release 1.1's configuration and those of r17's build (commit
-df37e9c) for the ECO's.
+300c65e) for release 1.1's configuration and those of r18's build (commit
+2c52bc8) for the ECO's.
