@@ -180,6 +180,22 @@ item is listed (eco_clock_trunk); sign-off's clocks check passes.
 The peak window of the power, drop and EM checks is r17's; it was not
 measured again on r18's RTL.
 
+Extra and density DRC
+---------------------
+
+The extra and density DRC configuration (signoff/cwmb_eco_drc.toml, check
+drc only, own output folder, eight threads) ran on the ECO's GDS of the
+working build in 49 minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2930 s
+   Activ      Density % = 35.72%  [Min = 35.00%,  Max = 55.00%]
+
+The raw deck output of that run, sorted by ``flow/macro_spacing.py
+--markers`` against the 14 SRAM outlines of the ECO's final DEF, holds no
+marker in any of its ten reports.
+
 Not run
 -------
 
