@@ -196,8 +196,43 @@ The raw deck output of that run, sorted by ``flow/macro_spacing.py
 --markers`` against the 14 SRAM outlines of the ECO's final DEF, holds no
 marker in any of its ten reports.
 
+Release run
+-----------
+
+``signoff run signoff/cwmb_eco.toml --release -j 8`` with its own output
+folder, on the working build at the release commit 258b913:
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL cwmb_eco (not signed off): 27 passed; failed: bench, coverage, mutants, gatesim, goals; not applicable: levels, faults
+
+The release bars take no pending item, so the walk run's listed cases fail
+it, as in r17.
+
+Clean checkout
+--------------
+
+A fresh clone of the release commit 258b913 under /work, beside the
+repository, so that its lock check finds the locked limits, with an empty
+build folder, ran ``make signoff THREADS=8`` in 75 minutes. It built release
+1.1's layout (9_eco.def md5 16a09c71, as r11's), signed it off and ran its
+own checks, then built the ECO (7_finish.def md5 f1c1a8fc, as the working
+build's), signed it off and ran its own checks:
+
+.. code-block:: text
+
+   SIGNOFF PASS cwmb: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF OPEN cwmb_eco (not signed off): 27 passed; open: bench, coverage, mutants, gatesim, goals; not applicable: levels, faults
+   FAIL: clknet_8_139__f_clk_core_entry21863: 8.40 um on Metal2 at 0.200 um, minimum 0.200 um
+   FAIL: eco_clock_buffer_3_net: 5.04 um on Metal2 at 0.200 um, minimum 0.200 um
+
+The lock (2 of 2 and 1 of 1), rebuilt (4 of 4) and record (17 of 17 and 16
+of 16) checks passed in both. Every own check of release 1.1's layout passed,
+and every own check of the ECO but the clock check, as on the working build.
+
 Not run
 -------
 
-The release run (--release) and ``make signoff`` from a clean checkout are
-recorded below once made. Pictures of the drop and EM were not drawn.
+Pictures of the drop and EM were not drawn for r18.

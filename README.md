@@ -22,7 +22,7 @@ is not drawn here.*
 
 ## Release
 
-**Release 1.3** is made from run r18. It is release 1.2 with
+**Release 1.3** is commit 258b913, run r18. It is release 1.2 with
 three repairs at the MAC and TAP ports, laid out as a functional ECO on
 release 1.1's routed database: a rst_mac_n pulse of any width now keeps
 mac_in_tready and mac_out_tvalid at 0 until the flush is acknowledged, no
@@ -42,9 +42,13 @@ that the ECO's route drew at minimum width for 8.40 and 5.04 um, over the
 5 um that it allows, and every other own check passes
 ([runs/r18_port_repairs.rst](runs/r18_port_repairs.rst)). The open items
 are listed in [signoff/pending](signoff/pending). It is rebuilt by checking
-out its commit and running `make signoff` in an empty build folder,
+out commit 258b913 and running `make signoff` in an empty build folder,
 which builds and signs off release 1.1's database and then builds and signs
-off the ECO.
+off the ECO: on a clean checkout of that commit this gave release 1.1
+`SIGNOFF PASS cwmb: 31 passed` and the ECO `SIGNOFF OPEN cwmb_eco: 27
+passed` (lock and record included), both DEFs equal to the working build's,
+and every own check of both layouts passing but the ECO's clock check, which
+failed on the same two nets.
 
 **Release 1.2** is commit 71ad843, run r17, the ECO that takes the band rule
 away for minislots without data cells (specification, section 2.4). It is
@@ -74,13 +78,13 @@ signed-off release. It has the three port faults that release 1.3 repairs
 and checks as they are and rebuild the same routed database: `make signoff`
 on clean checkouts of commits 8287544 and f4ffc83 (run r15), c116b1e (run
 r16) and 71ad843 (run r17) built it with the DEF of r11 and signed it off
-again, and the working build of run r18 built the same DEF.
+again, and so did 258b913 (run r18).
 
 **Release 1.0** is commit 789aec6, signed off by run r09
 ([runs/r09_release.rst](runs/r09_release.rst)), and is rebuilt the same way
 from its own commit. A clone holds no tags; `git tag v1.0 789aec6` and `git
 tag v1.1 300c65e` name the two signed-off releases locally, and `git tag
-v1.2 71ad843` release 1.2.
+v1.2 71ad843` and `git tag v1.3 258b913` releases 1.2 and 1.3.
 
 ## Status
 
@@ -127,6 +131,8 @@ in [signoff/pending](signoff/pending).
 | Idle cycles inside a symbol | none | 0 in every case of the walk run (release 1.1's RTL: 100) | r12 (5781b7f with eco/01), r18 (2c52bc8) | met |
 | Strobe to first cell | <= 8 cycles | 5 in band_strict and band_random; up to 126 where symbols open with pilot-only reads | r18, 2c52bc8 | open |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 passed; open: bench, coverage, mutants, gatesim, goals | r18, 2c52bc8 | open |
+| `make signoff`, clean checkout | SIGNOFF PASS for both layouts | release 1.1: SIGNOFF PASS, 31 passed; ECO: SIGNOFF OPEN, 27 passed (lock and record included); every own check passes but the ECO's clock check | r18, 258b913 | open |
+| Release run | SIGNOFF PASS with --release | SIGNOFF FAIL, 27 passed; failed: bench, coverage, mutants, gatesim, goals (record and rebuilt pass) | r18, 258b913 | open |
 | Bench, gate-level runs | all pass | 16 of 17 bench items, 22 of 24 gate-level runs; the walk run fails, every other run passes | r18, 2c52bc8 | open |
 | Frozen layout | pins, order, outline, ports, placement, clock tree kept | 7 of 7; 1,783 cells removed, 1,404 flops and 226 clock buffers added, 5 TAP flops moved to the inverted test_tck net, as listed | r18, 2c52bc8 | met |
 | ECO record | cells added, removed, resized, moved; nets rerouted | 13,422, 1,783, 0, 0; 19,338 (release 1.2: 13,201, 1,766, 0, 0; 18,888) | r18, 2c52bc8 | recorded |
