@@ -63,10 +63,9 @@ Testbench
 ---------
 
 The three runs mac_reset_pulse, read_order and tap_update were written from
-the interface specification by a verification engineer who did not write
-the repairs. They run in turn as the bench run port_faults; the runs tap and
-mbist were joined as test_access, since the sign-off takes at most twelve
-runs. On patches 01 to 03, without the repairs, ``make eco-bench`` failed
+the interface specification, apart from the RTL of the repairs. They run in
+turn as the bench run port_faults; the runs tap and mbist were joined as
+test_access, since the sign-off takes at most twelve runs. On patches 01 to 03, without the repairs, ``make eco-bench`` failed
 port_faults (bench 15 of 17), with these first lines:
 
 .. code-block:: text
