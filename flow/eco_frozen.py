@@ -16,59 +16,44 @@ def plain(name):
     return name.replace("\\[", "[").replace("\\]", "]")
 
 
-def start_cells(path):
+# Cells and the net on each flop's clock pin, from the start snapshot
+def read_snapshot(path):
     cells = {}
+    clock_nets = {}
     with open(path) as handle:
         for line in handle:
             if line.startswith("cell "):
                 fields = line.split()
                 cells[plain(fields[1].strip("{}"))] = fields[2]
-    return cells
-
-
-def start_clock_nets(path):
-    nets = {}
-    with open(path) as handle:
-        for line in handle:
-            if line.startswith("net "):
+            elif line.startswith("net "):
                 name = line.split(None, 2)[1]
                 for pin in re.findall(r"\{?([^\s{}]+)/CLK\}?", line):
-                    nets[plain(pin)] = plain(name)
-    return nets
+                    clock_nets[plain(pin)] = plain(name)
+    return cells, clock_nets
 
 
-def def_clock_nets(path):
-    nets = {}
-    inside = False
-    current = None
-    with open(path) as handle:
-        for line in handle:
-            if line.startswith("NETS"):
-                inside = True
-            elif line.startswith("END NETS"):
-                break
-            elif inside:
-                stripped = line.lstrip()
-                if stripped.startswith("- "):
-                    current = plain(stripped.split()[1])
-                for inst in re.findall(r"\(\s*(\S+)\s+CLK\s*\)", line):
-                    nets[plain(inst)] = current
-    return nets
-
-
-def def_cells(path):
+# The same from a DEF, in one pass over its COMPONENTS and NETS sections
+def read_def(path):
     cells = {}
-    inside = False
+    clock_nets = {}
+    section = None
+    net = None
     with open(path) as handle:
         for line in handle:
-            if line.startswith("COMPONENTS"):
-                inside = True
-            elif line.startswith("END COMPONENTS"):
-                break
-            elif inside and line.lstrip().startswith("- "):
+            if line.startswith(("COMPONENTS", "NETS")):
+                section = line.split()[0]
+            elif line.startswith("END "):
+                section = None
+            elif section == "COMPONENTS" and line.lstrip().startswith("- "):
                 fields = line.split()
                 cells[plain(fields[1])] = fields[2]
-    return cells
+            elif section == "NETS":
+                stripped = line.lstrip()
+                if stripped.startswith("- "):
+                    net = plain(stripped.split()[1])
+                for inst in re.findall(r"\(\s*(\S+)\s+CLK\s*\)", line):
+                    clock_nets[plain(inst)] = net
+    return cells, clock_nets
 
 
 # Bus and register names folded to one pattern each, kept only where it matches no other cell
@@ -108,8 +93,8 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    start = start_cells(args.start)
-    final = def_cells(args.final)
+    start, start_clocks = read_snapshot(args.start)
+    final, final_clocks = read_def(args.final)
     if not start or not final:
         print("eco_frozen: no cells read", file=sys.stderr)
         sys.exit(1)
@@ -121,8 +106,6 @@ def main():
     physical_removed = sum(1 for name, master in start.items() if name not in final and PHYSICAL.match(master))
 
     # Release flops whose clock pin the ECO moved to another net
-    start_clocks = start_clock_nets(args.start)
-    final_clocks = def_clock_nets(args.final)
     moved = sorted(name for name, master in final.items() if name in start and FLOP.match(master)
                    and name in start_clocks and final_clocks.get(name) != start_clocks[name])
 
