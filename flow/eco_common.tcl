@@ -673,9 +673,31 @@ proc route_changes {touched prefix} {
 
   # The changes came from other sessions, so each touched net loses its old wire and is reconnected at one pin,
   # which marks it for the incremental router
+  route_again $touched $prefix
+  set antennas [route_detailed $prefix]
+
+  # Trunk rounds. The router writes a ruled net at minimum width (TAPER) where its wider wire and spacing would meet
+  # a wire loaded from the start or another net's pin, rather than route round them. Each round takes the wire off
+  # every ruled net so narrowed away from its pins, and off every net within 4 um of its wire, so that they are
+  # routed together as in a full route; within 1 um the trunks only moved on to other loaded wires.
+  set again [tapered_trunks $prefix 0]
+  for {set round 1} {[dict size $again] && $round <= 3} {incr round} {
+    route_again $again ${prefix}_trunks_$round
+    set antennas [route_detailed $prefix]
+    set again [tapered_trunks $prefix $round]
+  }
+  if {[dict size $again]} {
+    puts "ECO route: ruled nets left narrow after three rounds, see $reports/${prefix}_tapers_3.rpt"
+  }
+  return $antennas
+}
+
+# Wires off the given nets (a dict of name and net), each reconnected at one pin, and their global routes again
+proc route_again {nets prefix} {
+  global reports
   global_route -start_incremental
   set cleared 0
-  dict for {name net} $touched {
+  dict for {name net} $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -686,21 +708,24 @@ proc route_changes {touched prefix} {
       break
     }
   }
-  puts "ECO route: [dict size $touched] nets touched, wires cleared on $cleared"
+  puts "ECO route: [dict size $nets] nets to route, wires cleared on $cleared"
   global_route -end_incremental -congestion_report_file $reports/${prefix}_congestion.rpt
 
   # Each ruled net enters its driver at the middle of the pin. The router enters a pin at one place and draws a ruled
   # net at minimum width over its pins, so in run r16 a trunk that entered its sg13g2_inv_16 driver at one end ran
   # 5.28 um along the 7.4 um output pin at that width, over the 5 um that the clock check allows.
   set entered 0
-  dict for {name net} $touched {
+  dict for {name net} $nets {
     if {[$net getNonDefaultRule] ne "NULL"} {
       incr entered [enter_driver_middle $net]
     }
   }
   puts "ECO route: $entered ruled nets enter their driver at the middle of its pin"
+}
 
-  # Detailed routing from what stands, then antennas; diodes need another pass of the router
+# Detailed routing from what stands, then antennas; diodes need another pass of the router. Returns the antennas left.
+proc route_detailed {prefix} {
+  global block reports start_cells
   detailed_route -output_drc $reports/${prefix}_drc.rpt -verbose 1
   set antennas [check_antennas -report_file $reports/${prefix}_antenna.rpt]
   for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
@@ -717,6 +742,31 @@ proc route_changes {touched prefix} {
   }
   puts "ECO route: antenna violations $antennas"
   return $antennas
+}
+
+# Ruled nets, new or with a wire changed since the start, that the router left narrow away from their own pins or
+# for longer than the clock check allows, with the nets near their wire; a dict of name and net
+proc tapered_trunks {prefix round} {
+  global block results reports
+  set def_file $results/${prefix}_tapers.def
+  set list_file $reports/${prefix}_tapers_$round.txt
+  write_def $def_file
+  exec $::env(PYTHON) flow/eco_tapers.py --def $def_file --start $::env(ECO_START).def --pin-reach 0.5 \
+    --min-away 0.5 --max-taper 5.0 --margin 4.0 --out $list_file > $reports/${prefix}_tapers_$round.rpt
+  file delete $def_file
+  puts [exec tail -1 $reports/${prefix}_tapers_$round.rpt]
+  set nets [dict create]
+  foreach name [split [string trim [exec cat $list_file]] "\n"] {
+    if {$name eq ""} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "tapered trunk list names $name, which is no net"
+    }
+    dict set nets $name $net
+  }
+  return $nets
 }
 
 # Release cells and every net outside kept (a dict of net names) are held for a repair; returns {cells nets}
