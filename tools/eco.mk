@@ -91,7 +91,9 @@ $(ECO_RESULTS)/4_repair.odb: $(ECO_RESULTS)/3_clock.odb $(call content,flow/eco_
                              $(foreach corner,$(SIGNOFF_CORNERS),$(ECO_START)_parasitics/$(corner).spef)
 	$(call ECO_RUN,repair,4_repair)
 
-$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/4_repair.odb $(call content,flow/eco_route.tcl $(ECO_SCRIPTS))
+# Both routing stages compare the trunk nets' wire with the start's DEF
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/4_repair.odb $(ECO_START).def \
+                            $(call content,flow/eco_route.tcl flow/eco_tapers.py $(ECO_SCRIPTS))
 	$(call ECO_RUN,route,5_route)
 
 $(ECO_RESULTS)/5_route.def: $(ECO_RESULTS)/5_route.odb ;
@@ -105,7 +107,8 @@ $(foreach corner,$(SIGNOFF_CORNERS),$(ECO_RESULTS)/%_parasitics/$(corner).spef):
 	  || { tail -20 $(ECO_RESULTS)/logs/$*_extract.log; exit 1; }
 
 # Repair rounds on extracted parasitics, each routed again
-$(ECO_RESULTS)/6_reroute.odb: $(ECO_RESULTS)/5_route.odb $(call content,flow/eco_reroute.tcl $(ECO_SCRIPTS))
+$(ECO_RESULTS)/6_reroute.odb: $(ECO_RESULTS)/5_route.odb $(ECO_START).def \
+                              $(call content,flow/eco_reroute.tcl flow/eco_tapers.py $(ECO_SCRIPTS))
 	$(call ECO_RUN,reroute,6_reroute)
 
 $(ECO_RESULTS)/7_finish.odb: $(ECO_RESULTS)/6_reroute.odb \
