@@ -213,6 +213,15 @@ one-cell reads, sent its first cell 126 cycles after its strobe (testbench
 walk run, case band_worst). Profiles that keep such minislots out of long runs
 avoid the cost.
 
+5.3 Grant timing
+----------------
+
+A strobe that finds no frame ready sends nothing and counts an underrun. A
+frame's loading also waits for the frames ahead of it, so sending its grants
+early is not enough on its own. The MAC driver must allow for the loading time
+that the interface specification gives in section 6.3, which names what
+loading waits for and the packets that lengthen it.
+
 6 Pin positions
 ===============
 

@@ -489,8 +489,41 @@ before the last cell leaves is always kept.
 6.3 Frame sequence
 ------------------
 
-A frame becomes ready when its last grant has been loaded. When a strobe's
-symbol is due to start, the block acts as follows:
+A frame becomes ready when its last grant has been loaded. Loading waits for
+the previous frame to be ready and for the release of the frame buffer that
+the frame fills, which the frame two before it holds until the interleaver
+issues the last read of its symbol K-1 (section 6.2). The frame is ready at
+most 1 x cells + 2 x granted minislots + 300 clk_core cycles after the later
+of these two events and the last word of its last grant on mac_in, plus one
+cycle for each MAP read of the interleaver in that time. Here cells is the
+number of data cells of the frame, the sum of D over its granted minislots
+(section 4.1), and granted minislots is the sum of the counts of its grants.
+
+The interleaver's MAP reads take priority over the loader's and the framer's
+(section 9). They include its reads of the frame itself, whose grants the
+interleaver starts to walk while the frame still loads, as soon as the loader
+has taken the frame's last grant. The bound assumes that no other packet is
+sent on mac_in between the previous frame's last grant and this frame's last
+grant, and that no grant of either frame carries more burst words than its
+information bits fill (section 2.2). Such packets and surplus words add the
+time that the block takes to pass them.
+
+The figures follow from the loading path. The framer and then the loader read
+the entry of every granted minislot once, and where the grants' profiles share
+a MAP SRAM these reads follow one another. The loader takes one cycle for each
+cell. Each grant after the first adds at most 16 cycles for its plan and for
+the filler bits at its end, and the mac_in crossing, the first grant's plan
+and the loader's pipeline add at most 48, so a frame of 16 grants needs at
+most 288 of the 300 cycles. The loading path is the same in every release, so
+the figures hold for each. From release 1.2 the interleaver passes over
+minislots without cells in a frame that has been loaded (specification,
+section 2.4), so it makes fewer of these reads. In uncommitted simulations of
+about 6,100 frames on the RTL of releases 1.1 and 1.3, no frame took more than
+190 cycles beyond its cells, twice its granted minislots and the interleaver's
+reads (16 grants of one minislot without cells), and a symbol 0 strobe sent
+once the bound had passed never counted an underrun.
+
+When a strobe's symbol is due to start, the block acts as follows:
 
 * If a frame is draining, its next symbol is sent.
 * Otherwise, if a frame is ready, its symbol 0 is sent and it starts draining.
