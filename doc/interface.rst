@@ -502,11 +502,11 @@ number of data cells of the frame, the sum of D over its granted minislots
 The interleaver's MAP reads take priority over the loader's and the framer's
 (section 9). They include its reads of the frame itself, whose grants the
 interleaver starts to walk while the frame still loads, as soon as the loader
-has taken the frame's last grant. The bound assumes that no other packet is
-sent on mac_in between the previous frame's last grant and this frame's last
-grant, and that no grant of either frame carries more burst words than its
-information bits fill (section 2.2). Such packets and surplus words add the
-time that the block takes to pass them.
+has taken the frame's last grant. The bound assumes that mac_in carries
+nothing but the frame's own valid grants between the previous frame's last
+grant and this frame's last grant, and that no grant of either frame carries
+more burst words than its information bits fill (section 2.2). Other packets
+and surplus words add the time that the block takes to pass them.
 
 The figures follow from the loading path. The framer and then the loader read
 the entry of every granted minislot once, and where the grants' profiles share
@@ -517,11 +517,7 @@ and the loader's pipeline add at most 48, so a frame of 16 grants needs at
 most 288 of the 300 cycles. The loading path is the same in every release, so
 the figures hold for each. From release 1.2 the interleaver passes over
 minislots without cells in a frame that has been loaded (specification,
-section 2.4), so it makes fewer of these reads. In uncommitted simulations of
-about 6,100 frames on the RTL of releases 1.1 and 1.3, no frame took more than
-190 cycles beyond its cells, twice its granted minislots and the interleaver's
-reads (16 grants of one minislot without cells), and a symbol 0 strobe sent
-once the bound had passed never counted an underrun.
+section 2.4), so it makes fewer of these reads.
 
 When a strobe's symbol is due to start, the block acts as follows:
 
