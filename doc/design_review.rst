@@ -396,8 +396,8 @@ development runs toward release 1.1. Run r11 is the release run.
        main deck finds no marker.
      - extra and density DRC on r11's GDS
 
-5 Findings for releases 1.2 and 1.3
-===================================
+5 Findings for releases 1.2 to 1.4
+==================================
 
 Release 1.2 changes the interleaver's minislot walk (specification, section
 2.4) as a functional ECO on release 1.1's routed database. The failing cases
@@ -410,9 +410,10 @@ that holds one group of 16 minislots (run r17), and that plan was reviewed
 again in the same way before its layout; R14 to R19 came from that review.
 L7 and L8 came from that layout. Release 1.3 repairs the three port faults
 L9 to L11, which were found by testing release 1.2's RTL at its ports, and
-L12 and L13 came from its ECO layout (run r18).
+L12 and L13 came from its ECO layout (run r18). Release 1.4 lays out release
+1.3 again with the mend of L13 (run r19).
 
-.. list-table:: Findings for releases 1.2 and 1.3
+.. list-table:: Findings for releases 1.2 to 1.4
    :header-rows: 1
    :widths: 6 34 8 32 20
 
@@ -737,9 +738,13 @@ L12 and L13 came from its ECO layout (run r18).
      - ECO sign-off frozen (r18)
    * - L13
      - In run r18 the route laid two clk_core trunk nets at minimum width
-       for 8.40 and 5.04 um on Metal2, away from their drivers, one of
-       them a net of release 1.1's tree that the router moved.
+       for 8.40 and 5.04 um on Metal2, away from their drivers: a net of
+       release 1.1's tree beside new cells' pins, and a new trunk beside a
+       release net's pin access. The router narrows a ruled net where its
+       wire would meet a loaded wire or another net's pin, rather than
+       route round them.
      - minor
-     - None in r18. Routing the two nets again alone on a scratch copy
-       gave 9.66 and 6.30 um; listed in signoff/pending.
-     - own clock check (r18)
+     - After each detailed route the ECO takes the wire off every ruled net
+       left narrow away from its pins, and off every net within 4 um of it,
+       and routes them again, up to three rounds (release 1.4).
+     - own clock check (r19)

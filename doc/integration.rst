@@ -188,11 +188,11 @@ that breaks the rule still sends every cell of a symbol in order, with at most
 opens a symbol can then also delay the symbol's first cell past the fixed
 strobe latency when the strobes come back to back.
 
-5.2 Runs of minislots without cells in releases 1.2 and 1.3
------------------------------------------------------------
+5.2 Runs of minislots without cells in releases 1.2 to 1.4
+----------------------------------------------------------
 
 Release 1.2, a functional ECO on release 1.1 that is not signed off (README,
-run r17), and release 1.3, which keeps its walk, withdraw the rule for most
+run r17), and releases 1.3 and 1.4, which keep its walk, withdraw the rule for most
 frames. With them the MAC driver need not refuse a frame for runs of
 minislots without data cells. Their interleaver reads only the MAP words of minislots that hold a data cell in some symbol of
 the frame (D > 0), so a run of granted minislots with loading 0 or 13 to 15,
@@ -389,11 +389,11 @@ low in release 1.0, and the clk_mac port wire, which the entry buffer now
 drives, the rest. A model that reads less slack only costs
 the chip margin, so the chip needs no margin of its own for the models.
 
-The views of the ECO layout (release 1.3) are built the same way by ``make
+The views of the ECO layout (release 1.4) are built the same way by ``make
 eco-views`` into build/eco/views, and its LEF abstract and Liberty models are
 kept under views/eco, which the ECO's sign-off configuration compares with
 the built ones, as the release's configuration does for views/. They belong
-to a layout that is not signed off (README, section 11).
+to a layout that is not signed off (README, and section 12 below).
 
 The SDC views hold each mode's constraints as the timer resolved them at the
 slow corner, with every budget referred to the register clock pin nearest the
@@ -512,4 +512,35 @@ what is seen at the ports as follows, and nothing else at the boundary.
    Supply              88.9 mW in the peak window, and a static drop of
                        9.06 mV (VDD) and 7.32 mV (VSS) at 1.25 times that
                        (run r18)
+   ==================  ======================================================
+
+12 Changes in release 1.4
+=========================
+
+Release 1.4 is release 1.3's RTL laid out again by the same functional ECO on
+release 1.1's routed database (run r19). Its route stage now routes again
+every clock trunk net that the router left at minimum width away from its
+pins, with the nets beside it, so that every trunk net above the leaf buffers
+keeps twice the minimum width outside its pin-access tapers. It is not signed
+off, for the reasons of release 1.2 (section 10). Nothing changes at the
+ports.
+
+.. table:: Changes from release 1.3 to release 1.4
+
+   ==================  ======================================================
+   Item                Change
+   ==================  ======================================================
+   Ports               none; the behaviour at the ports is release 1.3's
+   Pins and taps       none (section 6), checked on the ECO layout's LEF
+   Views               views/eco, rebuilt from the ECO layout of run r19;
+                       the LEF abstract is unchanged
+   Timing models       rebuilt; phy_cell_ready's hold check reads up to
+                       22.4 ps less slack than the block (section 8), every
+                       other port within 4.2 ps (run r19)
+   Setup margin        +1.003 ns at the slow corner in func and mbist
+   Clocks              every trunk net above the leaf buffers at twice the
+                       minimum width outside its pin-access tapers
+   Supply              88.9 mW in the peak window, and a static drop of
+                       9.06 mV (VDD) and 7.32 mV (VSS) at 1.25 times that
+                       (run r19)
    ==================  ======================================================

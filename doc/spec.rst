@@ -595,8 +595,8 @@ keep their wire. Setup is repaired to 1.6 ns on placement estimates and to
 routing and sign-off's extraction took from the new logic in runs r15 and
 r16. The walk loop itself must also be short: with a 256-bit priority
 encoder in the loop, r16 kept +0.373 ns, and the walk in groups of 16
-minislots of section 2.4 keeps +0.981 ns in run r17, and so does release
-1.3's ECO in run r18.
+minislots of section 2.4 keeps +0.981 ns in run r17, as does release 1.3's
+ECO in run r18, and release 1.4's keeps +1.003 ns in run r19.
 
 7 Floorplan
 ===========

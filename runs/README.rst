@@ -134,10 +134,14 @@ Records
   them; the ECO flow's move of a register to the other clock edge; sign-off
   OPEN on the walk run, the own clock check failing on two tapered trunk
   nets, every other own check passing.
+- ``r19_trunk_rounds.rst``: release 1.4, release 1.3's ECO laid out again
+  after the route stage gained trunk rounds, with the cause read off r18's
+  route and ten trials on its input; every trunk net wide, sign-off OPEN on
+  the walk run, every own check passing.
 
 ``signoff.csv`` holds the main figures that the command's record check holds
 later runs to. It is written by the sign-off command's ``--record`` option,
 from the checks bench, size, placement, routing, power, slack, sdc,
 constrained and exceptions; it now holds the figures of r11's build (commit
-300c65e) for release 1.1's configuration and those of r18's build (commit
-2c52bc8) for the ECO's.
+300c65e) for release 1.1's configuration and those of r19's build (commit
+863eece) for the ECO's.
