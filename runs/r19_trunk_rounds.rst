@@ -169,3 +169,19 @@ item 76.5% of the share on VDD, a Metal1 cell pin, and 43.1% on VSS, as in
 r18), the views, and the comparison of the Liberty models with sign-off
 (phy_cell_ready hold 7.1, 22.4 and 16.3 ps pessimistic at slow, typical and
 fast; every other port within 4.2 ps). The peak window is r17's, as in r18.
+
+Extra and density DRC
+---------------------
+
+The extra and density DRC configuration (signoff/cwmb_eco_drc.toml, check
+drc only, own output folder, eight threads) ran on the ECO's GDS of the
+working build in 42 minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2496 s
+   Activ      Density % = 35.72%  [Min = 35.00%,  Max = 55.00%]
+
+The raw deck output of that run, sorted by ``flow/macro_spacing.py
+--markers`` against the 14 SRAM outlines of the ECO's final DEF, holds no
+marker in any of its ten reports.

@@ -9,9 +9,9 @@ frequency-interleaved order, one cell per cycle of the 115 MHz core clock. It
 is one flat block, `cwmb`, in IHP SG13G2 with 14 SRAM macros, signed off for
 supply electromigration.
 
-![Routed ECO layout of release 1.3, run r18](doc/images/cwmb_eco_routed.png)
+![Routed ECO layout of release 1.4, run r19](doc/images/cwmb_eco_routed.png)
 
-*The layout of release 1.3, run r18, a functional ECO on release 1.1's
+*The layout of release 1.4, run r19, a functional ECO on release 1.1's
 routed database, drawn by `make eco-images` (flow/images_routed.tcl) from
 the ECO's final DEF with its decap and filler cells. The eight FB SRAMs sit
 in the south-east, the four MAP SRAMs in the north-east corner, ING and ACC
@@ -22,38 +22,38 @@ is not drawn here.*
 
 ## Release
 
-**Release 1.3** is commit 258b913, run r18. It is release 1.2 with
-three repairs at the MAC and TAP ports, laid out as a functional ECO on
-release 1.1's routed database: a rst_mac_n pulse of any width now keeps
-mac_in_tready and mac_out_tvalid at 0 until the flush is acknowledged, no
-packet behind a read request is taken before its answer is queued, and the
-TAP takes Update-IR and Update-DR on the falling edge of test_tck, so MBIST
-starts with test_tck stopped (integration notes, section 11). It is made of
-the patches in eco/, which make applies to a copy of the sources, the ECO's
-own stages (`make eco`, tools/eco.mk, flow/eco_*), its views under views/eco
-and its sign-off configuration (signoff/cwmb_eco.toml). **Release 1.3 is not
-signed off.** Its sign-off ends SIGNOFF OPEN, 26 checks passed, on release
-1.2's open item alone: the testbench's walk run still fails where a symbol
-opens with reads of pilot-only minislots (first cells up to 126 cycles after
-their strobes), and coverage, mutants, the gate-level runs and the ECO's
-goals need that run to pass. Every layout check of the sign-off command
-passes. Of the own checks, the clock check fails on two clock trunk nets
-that the ECO's route drew at minimum width for 8.40 and 5.04 um, over the
-5 um that it allows, and every other own check passes
-([runs/r18_port_repairs.rst](runs/r18_port_repairs.rst)). The open items
-are listed in [signoff/pending](signoff/pending). It is rebuilt by checking
-out commit 258b913 and running `make signoff` in an empty build folder,
-which builds and signs off release 1.1's database and then builds and signs
-off the ECO: on a clean checkout of that commit this gave release 1.1
-`SIGNOFF PASS cwmb: 31 passed` and the ECO `SIGNOFF OPEN cwmb_eco: 27
-passed` (lock and record included), both DEFs equal to the working build's,
-and every own check of both layouts passing but the ECO's clock check, which
-failed on the same two nets.
+**Release 1.4** is run r19: release 1.3's RTL laid out again by the same
+functional ECO on release 1.1's routed database, after the ECO's route stage
+gained trunk rounds. The router writes a clock trunk net at minimum width
+where its double width and spacing would meet a wire that it loaded from the
+start or another net's pin. After each detailed route the ECO therefore takes
+the wire off every trunk net left narrow away from its pins, and off every net
+within 4 um of it, and routes them again (flow/eco_common.tcl,
+flow/eco_tapers.py), so that every trunk net keeps twice the minimum width
+outside its pin-access tapers. **Release 1.4 is not signed off.** Its sign-off
+ends SIGNOFF OPEN, 26 checks passed, on release 1.2's open item alone, the
+walk run's pilot-only cases (first cells up to 126 cycles after their
+strobes) and the checks that need that run. Every layout check of the
+sign-off command and every own check passes, the clock check included
+([runs/r19_trunk_rounds.rst](runs/r19_trunk_rounds.rst)). The open items are
+listed in [signoff/pending](signoff/pending).
+
+**Release 1.3** is commit 258b913, run r18. It is release 1.2 with three
+repairs at the MAC and TAP ports (integration notes, section 11), made of the
+patches in eco/, which make applies to a copy of the sources, the ECO's own
+stages (`make eco`, tools/eco.mk, flow/eco_*), its views under views/eco and
+its sign-off configuration (signoff/cwmb_eco.toml). It is not signed off: its
+sign-off ended SIGNOFF OPEN, 26 passed, on the walk run, and its own clock
+check failed on two trunk nets tapered for 8.40 and 5.04 um
+([runs/r18_port_repairs.rst](runs/r18_port_repairs.rst)). It is rebuilt by
+checking out commit 258b913 and running `make signoff` in an empty build
+folder; on a clean checkout of that commit this gave release 1.1 `SIGNOFF
+PASS cwmb: 31 passed` and the ECO `SIGNOFF OPEN cwmb_eco: 27 passed`.
 
 **Release 1.2** is commit 71ad843, run r17, the ECO that takes the band rule
 away for minislots without data cells (specification, section 2.4). It is
 not signed off, for the walk run's pilot-only cases, and it has the three
-port faults that release 1.3 repairs
+port faults that releases 1.3 and 1.4 repair
 ([runs/r17_eco_group_walk.rst](runs/r17_eco_group_walk.rst)). It is rebuilt
 by checking out commit 71ad843 and running `make signoff` in an empty build
 folder. On a clean checkout of that commit this gave release 1.1 `SIGNOFF
@@ -72,8 +72,8 @@ of the ACC to the level of the rest of the core, an entry buffer drives each
 clock tree, and decap cells bring the global Activ density over the kit's 35%.
 What changed for integration is listed in the integration notes, section 9
 ([runs/r11_release_1_1.rst](runs/r11_release_1_1.rst)). It stays the
-signed-off release. It has the three port faults that release 1.3 repairs
-(design review, findings L9 to L11). It is rebuilt by checking out commit 300c65e and running
+signed-off release. It has the three port faults that releases 1.3 and 1.4
+repair (design review, findings L9 to L11). It is rebuilt by checking out commit 300c65e and running
 `make signoff` in an empty build folder. Later commits leave its RTL, scripts
 and checks as they are and rebuild the same routed database: `make signoff`
 on clean checkouts of commits 8287544 and f4ffc83 (run r15), c116b1e (run
@@ -108,9 +108,9 @@ does not test: a rst_mac_n pulse that ends before the domain reset is
 applied reopens mac_in_tready and mac_out for one cycle, packets behind a
 held read answer can change the counters it has still to read, and MBIST
 does not start while test_tck stays low after Update-DR (design review,
-findings L9 to L11). Release 1.3 repairs them.
+findings L9 to L11). Releases 1.3 and 1.4 repair them.
 
-Release 1.3 (run r18) is release 1.2's ECO with those three repairs, and is
+Release 1.4 (run r19) is release 1.2's ECO with those three repairs, and is
 **not signed off**. On its RTL the walk run shows no idle cycle inside any
 symbol where release 1.1 had 100, and every first cell at the fixed latency,
 except where a symbol opens with reads of pilot-only minislots (first cells
@@ -118,42 +118,42 @@ up to 126 cycles late), which the walker must still read for the running
 base; passing over them needs a frame base for every MAP word, 4,992 flops,
 which the 64,000-cell ceiling does not leave room for. The testbench's run
 port_faults shows the three repairs: on release 1.2's RTL it fails with 33
-errors, on release 1.3's it passes, on the RTL and on both netlists. Its
-layout meets every layout check of the sign-off command, and setup keeps
-+0.981 ns at the slow corner, above the specification's 0.9 ns margin
-(section 6.4). The own clock check fails on two trunk nets that the route
-tapered for 8.40 and 5.04 um (release 1.2: none). The open items are listed
-in [signoff/pending](signoff/pending).
+errors, on release 1.4's it passes, on the RTL and on both netlists. Its
+layout meets every layout check of the sign-off command and every own check,
+every clock trunk net keeps twice the minimum width outside its pin-access
+tapers, and setup keeps +1.003 ns at the slow corner, above the
+specification's 0.9 ns margin (section 6.4). The open items are listed in
+[signoff/pending](signoff/pending).
 
-| Release 1.3 target (ECO) | Limit | Measured | Run | State |
+| Release 1.4 target (ECO) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Port behaviour at rst_mac_n, read requests and TAP updates | interface specification, sections 2.4, 7 and 8.1 | run port_faults passes (release 1.2's RTL: 33 errors) | r18, 2c52bc8 | met |
-| Idle cycles inside a symbol | none | 0 in every case of the walk run (release 1.1's RTL: 100) | r12 (5781b7f with eco/01), r18 (2c52bc8) | met |
-| Strobe to first cell | <= 8 cycles | 5 in band_strict and band_random; up to 126 where symbols open with pilot-only reads | r18, 2c52bc8 | open |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 passed; open: bench, coverage, mutants, gatesim, goals | r18, 2c52bc8 | open |
-| `make signoff`, clean checkout | SIGNOFF PASS for both layouts | release 1.1: SIGNOFF PASS, 31 passed; ECO: SIGNOFF OPEN, 27 passed (lock and record included); every own check passes but the ECO's clock check | r18, 258b913 | open |
-| Release run | SIGNOFF PASS with --release | SIGNOFF FAIL, 27 passed; failed: bench, coverage, mutants, gatesim, goals (record and rebuilt pass) | r18, 258b913 | open |
-| Bench, gate-level runs | all pass | 16 of 17 bench items, 22 of 24 gate-level runs; the walk run fails, every other run passes | r18, 2c52bc8 | open |
-| Frozen layout | pins, order, outline, ports, placement, clock tree kept | 7 of 7; 1,783 cells removed, 1,404 flops and 226 clock buffers added, 5 TAP flops moved to the inverted test_tck net, as listed | r18, 2c52bc8 | met |
-| ECO record | cells added, removed, resized, moved; nets rerouted | 13,422, 1,783, 0, 0; 19,338 (release 1.2: 13,201, 1,766, 0, 0; 18,888) | r18, 2c52bc8 | recorded |
-| Setup, slow corner | >= +0.9 ns in func and mbist (specification, section 6.4) | +0.981 ns in func and mbist (shift +1.696 ns) | r18, 2c52bc8 | met |
-| Hold | >= 0 | +0.089 ns at the fast corner | r18, 2c52bc8 | met |
-| Equivalence to the patched synthesis | proved | 6 of 6 | r18, 2c52bc8 | met |
-| Netlist against the patched RTL | proved | 7 of 7; 85 of 39,407 points on random cycles, as in release 1.1 | r18, 2c52bc8 | met, not a full proof |
-| Scan chains | 8, within 10% | 8 of 1,483 or 1,484 flops, shift simulation passes | r18, 2c52bc8 | met |
-| Clocks (own check) | insertion <= 3.0 ns, skew <= 0.6 ns, trunks wide | 1.878 ns, 0.319 ns (clk_core, slow); two trunk nets tapered for 8.40 and 5.04 um on Metal2, over the 5 um allowed | r18, 2c52bc8 | open, listed |
-| Pins | release 1.0's places | 116 of 116 (own views check) | r18, 2c52bc8 | met |
-| Peak power | measured | 88.9 mW in the peak window of release 1.2 (release 1.1: 79.2 mW) | r18, 2c52bc8 | measured |
-| IR drop, EM | 24 mV, 60% share | 9.06 / 7.32 mV at 1.25 x; worst EM 76.5% of the share (VDD, a Metal1 cell pin), 43.1% (VSS) | r18, 2c52bc8 | met |
-| Main DRC, LVS, routing | clean | pass, 13 of 13, 6 of 6 | r18, 2c52bc8 | met |
-| DRC, extra rules and density | no marker | no marker; global Activ density 35.72% | r18, 2c52bc8 | met |
-| Raw deck output between macros | no marker | 0 markers in every deck, none inside, between or at the edge of the 14 SRAMs | r18, 2c52bc8 | met |
-| Liberty models against sign-off | within a few ps | phy_cell_ready hold 7.5, 22.4 and 16.3 ps pessimistic (slow, typical, fast); every other port within 4.2 ps | r18, 2c52bc8 | met but one hold check, listed |
-| Size | 64,000 ceiling | 63,305 synthesized | r18, 2c52bc8 | met |
+| Port behaviour at rst_mac_n, read requests and TAP updates | interface specification, sections 2.4, 7 and 8.1 | run port_faults passes (release 1.2's RTL: 33 errors, run r18) | r19, 863eece | met |
+| Idle cycles inside a symbol | none | 0 in every case of the walk run (release 1.1's RTL: 100) | r12 (5781b7f with eco/01), r19, 863eece | met |
+| Strobe to first cell | <= 8 cycles | 5 in band_strict and band_random; up to 126 where symbols open with pilot-only reads | r19, 863eece | open |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 passed; open: bench, coverage, mutants, gatesim, goals | r19, 863eece | open |
+| Bench, gate-level runs | all pass | 16 of 17 bench items, 22 of 24 gate-level runs; the walk run fails, every other run passes | r19, 863eece | open |
+| Frozen layout | pins, order, outline, ports, placement, clock tree kept | 7 of 7; 1,783 cells removed, 1,404 flops and 226 clock buffers added, 5 TAP flops moved to the inverted test_tck net, as listed | r19, 863eece | met |
+| ECO record | cells added, removed, resized, moved; nets rerouted | 13,413, 1,783, 0, 0; 19,619 (release 1.3: 13,422, 1,783, 0, 0; 19,338) | r19, 863eece | recorded |
+| Setup, slow corner | >= +0.9 ns in func and mbist (specification, section 6.4) | +1.003 ns in func and mbist (shift +1.621 ns) | r19, 863eece | met |
+| Hold | >= 0 | +0.088 ns at the fast corner | r19, 863eece | met |
+| Equivalence to the patched synthesis | proved | 6 of 6 | r19, 863eece | met |
+| Netlist against the patched RTL | proved | 7 of 7; 85 of 39,407 points on random cycles, as in release 1.1 | r19, 863eece | met, not a full proof |
+| Scan chains | 8, within 10% | 8 of 1,483 or 1,484 flops, shift simulation passes | r19, 863eece | met |
+| Clocks (own check) | insertion <= 3.0 ns, skew <= 0.6 ns, trunks at twice minimum width | 1.877 ns, 0.324 ns (clk_core, slow); every trunk net wide outside its pin-access tapers (release 1.3: two nets tapered for 8.40 and 5.04 um) | r19, 863eece | met |
+| Pins | release 1.0's places | 116 of 116 (own views check) | r19, 863eece | met |
+| Peak power | measured | 88.9 mW in the peak window of release 1.2 (release 1.1: 79.2 mW) | r19, 863eece | measured |
+| IR drop, EM | 24 mV, 60% share | 9.06 / 7.32 mV at 1.25 x; worst EM 76.5% of the share (VDD, a Metal1 cell pin), 43.1% (VSS) | r19, 863eece | met |
+| Main DRC, LVS, routing | clean | pass, 13 of 13, 6 of 6 | r19, 863eece | met |
+| DRC, extra rules and density | no marker | no marker; global Activ density 35.72% | r19, 863eece | met |
+| Raw deck output between macros | no marker | 0 markers in every deck, none inside, between or at the edge of the 14 SRAMs | r19, 863eece | met |
+| Liberty models against sign-off | within a few ps | phy_cell_ready hold 7.1, 22.4 and 16.3 ps pessimistic (slow, typical, fast); every other port within 4.2 ps | r19, 863eece | met but one hold check, listed |
+| Size | 64,000 ceiling | 63,305 synthesized | r19, 863eece | met |
 
-Release 1.2 (run r17, commit 71ad843) met the same targets with the
-figures of [runs/r17_eco_group_walk.rst](runs/r17_eco_group_walk.rst),
-every own check included, and has the three port faults.
+Release 1.3 (run r18, commit 258b913) met the same targets with the figures
+of [runs/r18_port_repairs.rst](runs/r18_port_repairs.rst) but the clock
+check's trunk width. Release 1.2 (run r17, commit 71ad843) met them with the
+figures of [runs/r17_eco_group_walk.rst](runs/r17_eco_group_walk.rst), every
+own check included, and has the three port faults.
 
 Not run: power and drop in scan shift, a glitch-aware power figure, and the
 chip-level flat timing that the hold margin is kept for.
@@ -188,7 +188,7 @@ patch can move it by a few tenths of a nanosecond. The ECO route places its
 via stack at the middle of a new trunk's driver pin without looking for a
 release wire at that spot; in r17 the router left no marker and sign-off's
 DRC and routing checks pass, but the script itself does not check it. The
-run port_faults of release 1.3 cannot see the Update-IR half of the TAP
+run port_faults of releases 1.3 and 1.4 cannot see the Update-IR half of the TAP
 repair at the ports, since no instruction acts between test_tck edges, so
 that half rests on the RTL; after each rst_mac_n pulse it finds mac_in_tready
 rising one to two cycles inside the specification's 16, and it sends no
@@ -197,9 +197,27 @@ README says that the port checks under rst_mac_n start at the fourth clk_mac
 edge, where the code checks from the first, and the bench's ready check
 after a reset allows 22 cycles, not the specification's 16. The ECO moves a
 register to the other clock edge only onto a net that an unchanged register
-already uses (test_tdo's register, here). Release 1.3's power, drop and EM
-figures use release 1.2's peak window, which was not measured again on its
-RTL. Release 1.0 kept the
+already uses (test_tdo's register, here). The power, drop and EM figures of
+releases 1.3 and 1.4 use release 1.2's peak window, which was not measured
+again on their RTL. The ECO route's trunk rounds judge a trunk net by its
+tapered groups in the DEF (flow/eco_tapers.py: more than 0.5 um from the
+net's own Via1 access, or a piece over 5 um); they stop after three rounds
+and leave the verdict to the own clock check, and they route again every net
+within 4 um of a narrowed trunk, which moves release wires there (281 more
+nets rerouted than in release 1.3). The frame loading bound of the interface
+specification (section 6.3) rests on the loading path's stages read in the
+RTL and on simulations that were not committed, not on a proof; it is loose
+for frames of few grants, and it holds only while phy_sym_strobe pulses for
+one cycle, since a strobe held high keeps every frame from becoming ready,
+which no document warns of. The testbench's PHY model waits cells + 1,500
+cycles for a frame, which the bound can exceed when the interleaver makes
+many MAP reads. The interface specification's section 9 gives each frame
+buffer bank to either the loader or the interleaver, but in symbol K-1 the
+loader already writes the next frame's words below the interleaver's read
+position (no cell is overwritten early), and the specification's section 2.2
+says that the framer's capacity pass reads at most 129 MAP words, where it
+makes one read per granted minislot, up to 256; neither was corrected.
+Release 1.0 kept the
 strobe register up to 830 um and the PHY output registers about 190 um from
 their pins, against the specification's section 6.2; release 1.1 places them
 beside their pins.
@@ -265,8 +283,8 @@ with the run and commit that measured it. The runs are recorded in
 *Static drop of VDD and VSS at the peak window of the sustained run, run r11
 (commit 300c65e, release 1.1), drawn by `make power-report`
 (flow/power_report.py) from the sign-off command's IR output. The ten north
-taps are marked on the top edge. Release 1.3's drop and current density
-(run r18, 9.06 and 7.32 mV at 1.25 times its peak) are in the table above;
+taps are marked on the top edge. Release 1.4's drop and current density
+(run r19, 9.06 and 7.32 mV at 1.25 times its peak) are in the table above;
 their pictures were not drawn.*
 
 ![Current density at 1.25 times peak, run r11](doc/images/cwmb_em_peak.png)
@@ -287,13 +305,14 @@ between the SRAMs, all resolved by detailed routing.*
 release), with its decap and filler cells, drawn by `make images-final`
 (flow/images_routed.tcl) from the final DEF.*
 
-![Global routing overflow of the ECO, run r18](doc/images/cwmb_eco_congestion.png)
+![Global routing overflow of the ECO, run r19](doc/images/cwmb_eco_congestion.png)
 
-*Gcells that the ECO's incremental global route left over capacity in run
-r18 (279 entries in its report, against 261 in r17, 267 in r16, 79 in r15
-and 55 in release 1.1's route stage), in the patch of new cells, where the
-walker's paths run. The flow's own check after detailed routing found no marker, and
-sign-off's routing check passes.*
+*Gcells that the ECO's first incremental global route left over capacity in
+run r19 (279 entries in its report, as in r18, against 261 in r17, 267 in
+r16, 79 in r15 and 55 in release 1.1's route stage), in the patch of new
+cells, where the walker's paths run; the global routes of the two trunk
+rounds reported 191 and 58. The flow's own check after detailed routing
+found no marker, and sign-off's routing check passes.*
 
 ![Estimated congestion of the placed design, run r03](doc/images/cwmb_congestion_placed.png)
 
@@ -313,7 +332,7 @@ tools named in [tools/README.rst](tools/README.rst).
 | `make` | synthesis, layout to GDS, pictures, hand-off views, floorplan and scan checks |
 | `make bench` | sign-off command: lock, design, testbench runs, mutants and coverage |
 | `make signoff` | the whole flow, the sign-off command and the project's own checks, for release 1.1's layout and then the ECO |
-| `make eco` | release 1.3's ECO on release 1.1's routed database: patched sources, their synthesis, the ECO stages and GDS |
+| `make eco` | release 1.4's ECO on release 1.1's routed database: patched sources, their synthesis, the ECO stages and GDS |
 | `make eco-views`, `make eco-signoff` | the ECO layout's views, and its sign-off and own checks |
 | `make eco-bench` | the patched testbench on the patched RTL |
 | `make own-checks` | the own checks of the routed design (clocks, SRAM inputs, scan, reset, MBIST, EM, views) |
