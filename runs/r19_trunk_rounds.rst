@@ -185,3 +185,36 @@ working build in 42 minutes:
 The raw deck output of that run, sorted by ``flow/macro_spacing.py
 --markers`` against the 14 SRAM outlines of the ECO's final DEF, holds no
 marker in any of its ten reports.
+
+Clean checkout
+--------------
+
+A fresh clone of the release commit daef7b9 under /work, beside the
+repository, so that its lock check finds the locked limits, with an empty
+build folder, ran ``make signoff THREADS=8`` in 71 minutes. It built release
+1.1's layout (9_eco.def md5 16a09c71, as r11's), signed it off and ran its
+own checks, then built the ECO (7_finish.def md5 1de3f2db, as the working
+build's), signed it off and ran its own checks:
+
+.. code-block:: text
+
+   SIGNOFF PASS cwmb: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF OPEN cwmb_eco (not signed off): 27 passed; open: bench, coverage, mutants, gatesim, goals; not applicable: levels, faults
+
+Every own check of both layouts passed, the ECO's clock check included. The
+ECO's run passed the lock, rebuilt and record checks (record 16 of 16).
+
+Release run
+-----------
+
+``signoff run signoff/cwmb_eco.toml --release -j 8`` with its own output
+folder, on the clean checkout's build of daef7b9:
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL cwmb_eco (not signed off): 27 passed; failed: bench, coverage, mutants, gatesim, goals; not applicable: levels, faults
+
+The release bars take no pending item, so the walk run's listed cases fail
+it, as in r17 and r18.

@@ -22,7 +22,7 @@ is not drawn here.*
 
 ## Release
 
-**Release 1.4** is run r19: release 1.3's RTL laid out again by the same
+**Release 1.4** is commit daef7b9, run r19: release 1.3's RTL laid out again by the same
 functional ECO on release 1.1's routed database, after the ECO's route stage
 gained trunk rounds. The router writes a clock trunk net at minimum width
 where its double width and spacing would meet a wire that it loaded from the
@@ -36,7 +36,13 @@ walk run's pilot-only cases (first cells up to 126 cycles after their
 strobes) and the checks that need that run. Every layout check of the
 sign-off command and every own check passes, the clock check included
 ([runs/r19_trunk_rounds.rst](runs/r19_trunk_rounds.rst)). The open items are
-listed in [signoff/pending](signoff/pending).
+listed in [signoff/pending](signoff/pending). It is rebuilt by checking out
+commit daef7b9 and running `make signoff` in an empty build folder, which
+builds and signs off release 1.1's database and then builds and signs off the
+ECO: on a clean checkout of that commit this gave release 1.1 `SIGNOFF PASS
+cwmb: 31 passed` and the ECO `SIGNOFF OPEN cwmb_eco: 27 passed` (lock and
+record included), both DEFs equal to the working build's, and every own check
+of both layouts passing.
 
 **Release 1.3** is commit 258b913, run r18. It is release 1.2 with three
 repairs at the MAC and TAP ports (integration notes, section 11), made of the
@@ -78,13 +84,14 @@ repair (design review, findings L9 to L11). It is rebuilt by checking out commit
 and checks as they are and rebuild the same routed database: `make signoff`
 on clean checkouts of commits 8287544 and f4ffc83 (run r15), c116b1e (run
 r16) and 71ad843 (run r17) built it with the DEF of r11 and signed it off
-again, and so did 258b913 (run r18).
+again, and so did 258b913 (run r18) and daef7b9 (run r19).
 
 **Release 1.0** is commit 789aec6, signed off by run r09
 ([runs/r09_release.rst](runs/r09_release.rst)), and is rebuilt the same way
 from its own commit. A clone holds no tags; `git tag v1.0 789aec6` and `git
 tag v1.1 300c65e` name the two signed-off releases locally, and `git tag
-v1.2 71ad843` and `git tag v1.3 258b913` releases 1.2 and 1.3.
+v1.2 71ad843`, `git tag v1.3 258b913` and `git tag v1.4 daef7b9` releases 1.2
+to 1.4.
 
 ## Status
 
@@ -131,6 +138,8 @@ specification's 0.9 ns margin (section 6.4). The open items are listed in
 | Idle cycles inside a symbol | none | 0 in every case of the walk run (release 1.1's RTL: 100) | r12 (5781b7f with eco/01), r19, 863eece | met |
 | Strobe to first cell | <= 8 cycles | 5 in band_strict and band_random; up to 126 where symbols open with pilot-only reads | r19, 863eece | open |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 passed; open: bench, coverage, mutants, gatesim, goals | r19, 863eece | open |
+| `make signoff`, clean checkout | SIGNOFF PASS for both layouts | release 1.1: SIGNOFF PASS, 31 passed; ECO: SIGNOFF OPEN, 27 passed (lock and record included); every own check of both layouts passes | r19, daef7b9 | open |
+| Release run | SIGNOFF PASS with --release | SIGNOFF FAIL, 27 passed; failed: bench, coverage, mutants, gatesim, goals (record and rebuilt pass) | r19, daef7b9 | open |
 | Bench, gate-level runs | all pass | 16 of 17 bench items, 22 of 24 gate-level runs; the walk run fails, every other run passes | r19, 863eece | open |
 | Frozen layout | pins, order, outline, ports, placement, clock tree kept | 7 of 7; 1,783 cells removed, 1,404 flops and 226 clock buffers added, 5 TAP flops moved to the inverted test_tck net, as listed | r19, 863eece | met |
 | ECO record | cells added, removed, resized, moved; nets rerouted | 13,413, 1,783, 0, 0; 19,619 (release 1.3: 13,422, 1,783, 0, 0; 19,338) | r19, 863eece | recorded |
