@@ -493,7 +493,7 @@ A frame becomes ready when its last grant has been loaded. Loading waits for
 the previous frame to be ready and for the release of the frame buffer that
 the frame fills, which the frame two before it holds until the interleaver
 issues the last read of its symbol K-1 (section 6.2). The frame is ready at
-most 1 x cells + 2 x granted minislots + 300 clk_core cycles after the later
+most 1 x cells + 2 x granted minislots + 300 clk_core cycles after the latest
 of these two events and the last word of its last grant on mac_in, plus one
 cycle for each MAP read of the interleaver in that time. Here cells is the
 number of data cells of the frame, the sum of D over its granted minislots
